@@ -19,19 +19,11 @@ source [file join $constraints electrical.sdc]
 array set budget {dm 285 sn 285 vr 320 tu 390 axil 700 pt 375 scan 357}
 source [file join $constraints interfaces.sdc]
 
-# Scan ports
-# With scan_en at 0 no flop captures its SI pin, and the tester reads scan_out only in shift
-# mode, which times both at 10 ns. Here they are bounded by one clk period regardless of clock,
-# because a chain can start or end on a cfg_clk or mclk flop, and their hold is kept.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in[*]]
-set_max_delay -ignore_clock_latency $clk_period -to [get_ports scan_out[*]]
-
-# Scan link into mclk
-# The chains take the clk flops first, then cfg_clk and mclk, so one chain passes from the
-# cfg_clk tree into the mclk tree through a lockup latch. The link carries nothing in this mode,
-# and mclk is asynchronous, so it is bounded as a crossing.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks {clk cfg_clk}] -to [get_clocks mclk]
-set_false_path -hold -from [get_clocks {clk cfg_clk}] -to [get_clocks mclk]
+# Scan link from mclk
+# Chain 14 passes from the mclk tree into the clk tree through a lockup latch. The link carries
+# nothing in this mode, and mclk is asynchronous, so it is bounded as a crossing.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks mclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks mclk] -to [get_clocks clk]
 
 # Reset bounds (ps): one period of the reset's own clock to the first synchronizer stage
 array set reset_bound {rst_n 714 cfg_rst_n 1428}

@@ -49,6 +49,15 @@ interface_budget $mclk_outside $budget(pt) \
   {pt_out[*]}
 
 # Scan chains
+# The chains take the clk flops first, then cfg_clk and mclk, in 16 equal runs, and a chain
+# that holds mclk flops begins with them. Chain 15 holds mclk flops alone and chain 14 begins in
+# mclk and ends in cfg_clk, so their ports in mclk count from mclk, and the rest from clk.
 interface_budget $clk_outside $budget(scan) \
-  {scan_in[*]} \
-  {scan_out[*]}
+  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]} \
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+   scan_out[14]}
+interface_budget $mclk_outside $budget(scan) \
+  {scan_in[14] scan_in[15]} \
+  {scan_out[15]}

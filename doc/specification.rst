@@ -609,6 +609,25 @@ stripe of the die. It climbs the west half of its stripe and comes back down the
 both of its ends lie at the south edge near the scan ports. A lockup latch (``DLLx1``) is placed
 where a chain passes from one clock tree to the next, which happens twice.
 
+The mclk flops fill the last chain and most of the one before it. Inside a chain the mclk
+flops come first, so chain 14 starts in mclk and passes into clk and then cfg_clk, and chain 15
+starts and ends in mclk. The constraints time ``scan_in[14]``, ``scan_in[15]`` and
+``scan_out[15]`` against mclk and every other scan port against clk, so that in functional mode
+no scan port meets a register of an asynchronous clock; the one link from mclk into clk is
+bounded as a crossing. Each scan input gets its port buffer when the chains are stitched, since
+the flow buffers the ports before placement, when the scan inputs still drive nothing.
+
+In functional mode the scan input paths are timed as any input of their clock, with the scan
+port budget. An earlier set of constraints bounded them by one clk period with clock latency
+ignored, while their input delay still counted from the mean clock arrival. That left no time
+at all: run final_a missed setup on those paths by 274 ps at SS, and they still missed hold by
+23 to 34 ps after hold repair.
+
+The flow leaves ``scan_en`` free, so that repair builds its buffer tree; the modes' constraints
+hold it at 0 or 1. Under case analysis repair takes the net for a constant and leaves it alone,
+and in run final_a 6,945 pins were over the 90 ps transition limit at SS, 5,552 of them scan
+enable pins, up to 429 ps.
+
 Floorplan
 =========
 

@@ -171,6 +171,13 @@ proc scan_stitch_chains {chain_count} {
     lappend ordered {*}$part
   }
 
+  # Inside a chain the flops of trees other than clk and cfg_clk (mclk) come first, so that the
+  # one chain that holds mclk flops beside others starts in mclk and ends on a clk or cfg_clk
+  # flop. The constraints time the scan ports of the chains that start or end in mclk against
+  # mclk, and the one link between the trees runs from mclk into clk through a lockup latch.
+  set route_roots [concat [lsearch -all -inline -not -regexp $roots {^(clk|cfg_clk)$}] \
+                     [lsearch -all -inline $roots clk] [lsearch -all -inline $roots cfg_clk]]
+
   set total [llength $ordered]
   set start 0
   set lockups 0
@@ -179,14 +186,14 @@ proc scan_stitch_chains {chain_count} {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
     set route {}
-    foreach root $roots {
+    foreach root $route_roots {
       set part [lsearch -all -inline -index 0 $members $root]
       set half [expr {[llength $part] / 2}]
       lappend route {*}[lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
       lappend route {*}[lsort -integer -decreasing -index 2 [lrange $part $half end]]
     }
 
-    set previous_net [port_net "scan_in\[$chain\]"]
+    set previous_net [drive_scan_in $chain [lindex $route 0 3]]
     set previous_root ""
     set previous_inst ""
     foreach member $route {
@@ -201,7 +208,9 @@ proc scan_stitch_chains {chain_count} {
       set previous_inst $inst
     }
     drive_scan_out $chain $previous_net $previous_inst
-    puts "Scan chain $chain: $length flops"
+    set head [lindex $route 0]
+    set tail [lindex $route end]
+    puts "Scan chain $chain: $length flops, from [lindex $head 0] to [lindex $tail 0]"
   }
   puts "Scan: $total flops in $chain_count chains, $lockups lockup latches"
 }
@@ -218,6 +227,26 @@ proc lockup_latch {launch data_net name} {
   lassign [$launch getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+  return $net
+}
+
+# The port buffers are placed before the chains exist, when a scan input drives nothing, so each
+# scan input gets its buffer here, at its pin.
+proc drive_scan_in {chain head_inst} {
+  set block [ord::get_db_block]
+  set port "scan_in\[$chain\]"
+  set port_side [port_net $port]
+  if {[llength [$port_side getITerms]]} {
+    utl::error FLW 26 "$port already drives [llength [$port_side getITerms]] pins"
+  }
+  set bterm [$block findBTerm $port]
+  set buffer [odb::dbInst_create $block [find_master BUFx2[kit_suffix [[$head_inst getMaster] getName]]] "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm A] connect $port_side
+  [$buffer findITerm Y] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
   return $net
 }
 
