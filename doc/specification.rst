@@ -696,7 +696,10 @@ north row and the read multiplexer of each channel is a 3:1 within it.
 
 A table macro has its 267 signal pins on one 84 um side, so the table macros stand in facing MY
 and R0 pairs around 10 um channels, two pairs in a row, one row against the north core edge
-and one against the south. That leaves 58.8 um between the rows for the bank pipelines, each
+and one against the south. The clock pin is the top pin of that side, so the north row is
+turned upside down (R180 and MX, pins still on the channel), which brings each clock pin to
+the channel's mouth. Upright, the north banks' clock pins lay 85 um up a channel that holds no
+cell, and read 82 ps of clock slew at SS on the routed layout (run final_a). That leaves 58.8 um between the rows for the bank pipelines, each
 at its channel mouth. The north strip holds the first pass-through register and the CSR block,
 and the south strip the second pass-through register.
 
@@ -711,8 +714,8 @@ gave it 19.3 um, and the larger core gives it 35.5 um.
 Keep-outs and fences
 --------------------
 
-Every macro has a 2 um halo free of rows, and macros stand on the placement grid in R0 or MY
-only. The gaps between back-to-back macro pairs, the table channels and the east strip beside
+Every macro has a 2 um halo free of rows, and macros stand on the placement grid in R0 or MY,
+or in R180 or MX in the north table row. The gaps between back-to-back macro pairs, the table channels and the east strip beside
 the table rows are hard placement blockages. They carry wires only, because a row there would
 be too narrow for a tap.
 

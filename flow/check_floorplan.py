@@ -16,7 +16,10 @@ STAGING_CHANNEL_DENSITY_PCT = 35.0
 ASPECT_RATIO = 1.5
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = "M7"
-MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
+MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+# Pins on the west edge in R0 face east in MY and R180, west in R0 and MX
+FACING_EAST = ("FN", "S")
+FACING_WEST = ("N", "FS")
 STAGING_MASTER = "fakeram7_64x256"
 TABLE_MASTER = "fakeram_256x128"
 MIDDLE_STRETCH_UM = 20.0
@@ -216,10 +219,11 @@ def check_macros(layout, masters, report):
         elif component["orient"] not in MACRO_ORIENTATIONS:
             bad.append(f"{name} {component['orient']}")
     report.result("macro orientation", not bad and not unplaced,
-                  "every macro R0 or MY" if not bad and not unplaced
+                  "every macro R0, MY, R180 or MX" if not bad and not unplaced
                   else f"{len(bad)} turned, {len(unplaced)} unplaced: {', '.join((bad + unplaced)[:4])}")
 
-    # Pins inward: each MY macro faces an R0 twin across a channel, its pins on the channel side
+    # Pins inward: each macro with its pins east (MY, R180) faces one with its pins west (R0, MX)
+    # across a channel
     for master, expected in ((STAGING_MASTER, 12), (TABLE_MASTER, None)):
         placed = [c for c in macros_of(layout, master).values() if c["box"] is not None]
         channels = facing_channels(placed)
@@ -227,12 +231,12 @@ def check_macros(layout, masters, report):
         ok = count > 0 and 2 * len(channels) == count and (expected is None or count == expected)
         widths = sorted({round(box.x1 - box.x0, 2) for box in channels})
         report.result(f"facing pairs {master}", ok,
-                      f"{count} macros in {len(channels)} MY/R0 pairs, channels {widths} um")
+                      f"{count} macros in {len(channels)} facing pairs, channels {widths} um")
 
 
 def facing_channels(placed):
-    west = [c["box"] for c in placed if c["orient"] == "FN"]
-    east = [c["box"] for c in placed if c["orient"] == "N"]
+    west = [c["box"] for c in placed if c["orient"] in FACING_EAST]
+    east = [c["box"] for c in placed if c["orient"] in FACING_WEST]
     channels = []
     used = set()
     for box in west:

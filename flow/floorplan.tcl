@@ -82,11 +82,13 @@ set pair_gap $::env(MACRO_PAIR_GAP)
 set halo $::env(MACRO_HALO)
 
 # Both macros have every signal pin on the west edge (M4), so R0 faces its pins west
-# and MY faces them east. A pair is MY, channel, R0.
-proc place_pair {west east x y width channel} {
+# and MY faces them east. A pair is MY, channel, R0. A pair against the north core edge is
+# turned upside down (R180, channel, MX), which keeps its pins on the channel and brings the table
+# macro's clock pin, the top pin of its edge, to the channel's mouth.
+proc place_pair {west east x y width channel {flipped 0}} {
   set x_east [grid_x [expr {$x + $width + $channel}]]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-  place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation [expr {$flipped ? "R180" : "MY"}]
+  place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation [expr {$flipped ? "MX" : "R0"}]
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM
   return [expr {$x_east + $width}]
@@ -142,7 +144,7 @@ for {set column 0} {$column < 2} {incr column} {
       continue
     }
     set pair_end [place_pair [dict get $banks [expr {2 * $pair}]] [dict get $banks [expr {2 * $pair + 1}]] \
-      $pair_x $y $table_width $table_channel]
+      $pair_x $y $table_width $table_channel [expr {$y == $north_y}]]
     lappend table_pairs [list [expr {$pair_x + $table_width}] $y [expr {$pair_end - $table_width}] \
       [expr {$y + $table_height}]]
   }

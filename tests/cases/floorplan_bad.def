@@ -12,7 +12,7 @@ ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 3600 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 198650 N DO 3600 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
     - stage_low fakeram7_64x256 + FIXED ( 40000 60000 ) FN ;
-    - stage_high fakeram7_64x256 + FIXED ( 100000 60000 ) S ;
+    - stage_high fakeram7_64x256 + FIXED ( 100000 60000 ) E ;
     - bank_west fakeram_256x128 + FIXED ( 150000 1080 ) FN ;
     - bank_east fakeram_256x128 + FIXED ( 176720 1080 ) N ;
     - chain_first SDFHx1_ASAP7_75t_R + PLACED ( 10000 1080 ) N ;
