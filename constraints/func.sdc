@@ -16,7 +16,11 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $constraints electrical.sdc]
 
 # Port budgets (ps)
-array set budget {dm 285 sn 285 vr 320 tu 390 axil 700 pt 375 scan 357}
+# The scan ports carry nothing in this mode, where no flop takes its SI pin with scan_en at 0, and
+# the tester uses them only in shift mode. They are still timed, so that no path goes
+# unconstrained, with an outside share of 150 ps: the chains are stitched by location, and a
+# chain's end can lie 150 um from its pin.
+array set budget {dm 285 sn 285 vr 320 tu 390 axil 700 pt 375 scan 150}
 source [file join $constraints interfaces.sdc]
 
 # Scan link from mclk

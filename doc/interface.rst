@@ -135,8 +135,13 @@ Ports             Clock     Input and output delay (max)
 ``tu_*``          clk       390 ps
 ``axil_*``        cfg_clk   700 ps
 ``pt_*``          mclk      375 ps
+``scan_*``        clk [#]_  150 ps, functional mode only
 all, scan shift   10 ns     3 ns
 ================  ========  ================================
+
+.. [#] ``scan_in[14]``, ``scan_in[15]`` and ``scan_out[15]`` count from mclk, since their chains
+   start or end in the mclk tree. In functional mode the scan ports carry nothing, since no flop
+   takes its scan input while ``scan_en`` is 0, so their share is small.
 
 The minimum delays are 0. Every input is driven by a ``BUFx4`` and every output drives 4 fF.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and enter only the reset synchronizers.
