@@ -33,9 +33,8 @@ extract_for_corners $::env(RESULTS_DIR)/5_eco_before.spef
 puts "eco: before"
 source $::env(LAYOUT_DIR)/corner_slack.tcl
 
-# The ECO repairs the transition and capacitance limits, hold and then setup on the extracted
-# layout. Setup misses beyond 5% of the shortest period are for the stages before routing to
-# mend; the ECO takes what sizing and buffering can give, and says so.
+# An ECO mends the last misses only. Beyond 5% of the shortest period the timing needs repair
+# before routing, and the layout is passed on as it is.
 set period [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]
 set reach [expr {-0.05 * $period}]
 set worst 0.0
@@ -48,10 +47,9 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 
 if {$worst >= 0 && $limits == 0} {
   puts "eco: nothing to repair"
+} elseif {$worst < $reach} {
+  puts [format "eco: worst slack %.1f ps is beyond the reach of an ECO (%.1f ps), nothing changed" $worst $reach]
 } else {
-  if {$worst < $reach} {
-    puts [format "eco: worst slack %.1f ps is beyond the reach of an ECO (%.1f ps); repairing what it can" $worst $reach]
-  }
   set before [dict create]
   foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
