@@ -50,3 +50,4 @@ routing_b,2026-12-24,1d9e0c0,detailed route (stopped),-593,-747399,-28,29838,205
 routing_c,2026-12-24,99f95d3+,views,-654,-720546,-127,35260,68141,14979,64.1,committed settings through make views; equal to routing_a in every figure; route stage 38 min on a loaded machine, route to views 46 min
 grid_n,2026-12-24,e39176b,sign-off power and ir,,,,,,,,"first routed layout with only its grid rebuilt by flow/pdn.tcl (straps overlap signal wires), signoff --only power,ir, 29 min: PASS, 253.2 mW, VDD 2.43% (17.0 mV), VSS 2.82% (19.8 mV)"
 final_a,2026-12-24,284f091,final and whole sign-off,-270,-10010,-31,123,0,15537,59.17,integrated RTL with own clock trees and the denser grid on the 342.36 x 228.96 um die; extracted SS setup -270 ps (sign-off -274 ps; worst functional -149 ps); router 0 violations; flow drop 1.58%/1.23%; SLVT 13.65%; record final_layout.rst
+pnr3_c,2026-12-24,0eeb5f2,final and whole sign-off,-76,-799,19,180,0,15399,58.99,scan ports timed on their chain's clock; scan_en buffered; north table row R180/MX; sign-off setup SS -68.8 ps (45 endpoints); record scan_ports.rst

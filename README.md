@@ -12,19 +12,20 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/placement.png)
 
-The picture is the placement of run final_a (runs/final_layout.rst): the staging field of twelve
+The picture is the placement of run pnr3_c (runs/scan_ports.rst): the staging field of twelve
 macros in the middle with its two pin channels, the verify band east of it, and the table banks
-in two rows on the east side.
+in two rows on the east side, the north row turned upside down.
 
-**Status: not signed off.** The whole design has been through synthesis, placement, the
-designed clock trees, routing, the final report and GDS (run final_a), and through most of the
-sign-off run. Routing is clean, and LVS, the drop, the bench, gate-level simulation and
-equivalence pass. Setup misses by 274 ps at SS, on paths from the scan input pins to the head of
-each chain (the worst functional path misses by 149 ps), hold by up to 34 ps, 6,945 pins are
-over the 90 ps transition limit because scan enable has no buffer tree, the clock slew at the
-north table banks' clock pins and two mclk buffers is over 60 ps, and the part of the DRC that
-finished found the supply grid's via stacks breaking the deck's enclosure rules. Every miss
-stands in signoff/pending with its figure.
+**Status: not signed off.** Run pnr3_c (commit `0eeb5f2`) went from synthesis to GDS and through
+the whole sign-off run: SIGNOFF FAIL with 21 checks passed. Setup at SS misses by 68.8 ps on 45
+input-port endpoints (tu_break_handle, vr_rsp_data, vr_req_ready, sn_addr), output setup by
+31.4 ps at tu_remap_valid (the second snoop-kill segment); setup at TT and FF and hold in both
+modes pass. 453 pins are over the 90 ps transition limit at SS, 433 of them on the unbuffered
+pass-through bus across the field. The own clock-slew check fails (71.5 ps against 60 ps). DRC
+on 161 windows found no rule beyond those that stock blocks break. The clocks, sdc,
+constrained and exceptions checks gave no verdict: the sign-off audit session timed out after
+60 minutes, listed as a tool item. Every miss stands in signoff/pending with its figure. The
+table below still carries the figures of run final_a where pnr3_c has none.
 
 ## Targets and results
 
