@@ -41,5 +41,6 @@ pass-through bus that crosses the field unbuffered; DRC on 161 windows found no 
 those that stock blocks break (194,428 markers in 14 such rules); mutants, coverage, bench,
 gate simulation, equivalence, LVS, power and drop pass. The clocks, sdc, constrained and
 exceptions checks gave no verdict: their audit session at SS had not finished after 60
-minutes. The scan shift simulation and the equivalence of the routed netlist were still
-running when these figures were written and are not counted here.
+minutes. The scan shift simulation of the routed netlist passed (1,035 bits over the 16 chains);
+the equivalence of the routed netlist with the RTL was stopped unfinished and is not checked on
+this run.
