@@ -1,4 +1,7 @@
 # Setup and hold by corner, limit misses and unconstrained endpoints
+# Reported as sign-off sees the func mode, with scan enable held at 0; the flow leaves it free
+# for repair, and gets it back free at the end.
+set_case_analysis 0 [get_ports scan_en]
 
 # One line a check and corner, in ps, for the stage check
 foreach corner $::env(CORNERS) {
@@ -21,3 +24,4 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 check_setup -verbose
+unset_case_analysis [get_ports scan_en]

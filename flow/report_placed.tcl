@@ -2,6 +2,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
+# As sign-off sees the func mode: scan enable held at 0, which the flow leaves free for repair
+set_case_analysis 0 [get_ports scan_en]
 
 report_tns
 report_wns
