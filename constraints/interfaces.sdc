@@ -3,61 +3,179 @@
 # Budgets count from the mean clock arrival at the registers once the tree is built
 source /opt/signoff/sdc.tcl
 
-proc interface_budget {outside budget inputs outputs} {
-  if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $budget [get_ports $inputs]
-    set_input_delay {*}$outside -min 0 [get_ports $inputs]
-  }
-  if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $budget [get_ports $outputs]
-    set_output_delay {*}$outside -min 0 [get_ports $outputs]
-  }
-}
-
 set clk_outside [at_mean_arrival clk]
 set cfg_clk_outside [at_mean_arrival cfg_clk]
 set mclk_outside [at_mean_arrival mclk]
 
 # Demotion, west edge
-interface_budget $clk_outside $budget(dm) \
-  {dm_valid dm_data[*] dm_addr[*] dm_frame[*] dm_last} \
-  {dm_ready dm_done_valid dm_done_addr[*] dm_done_status}
+set_input_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_valid}]
+set_input_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_data[*]}]
+set_input_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_addr[*]}]
+set_input_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_frame[*]}]
+set_input_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_last}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {dm_valid}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {dm_data[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {dm_addr[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {dm_frame[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {dm_last}]
+set_output_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_ready}]
+set_output_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_done_valid}]
+set_output_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_done_addr[*]}]
+set_output_delay {*}$clk_outside -max $budget(dm) [get_ports {dm_done_status}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {dm_ready}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {dm_done_valid}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {dm_done_addr[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {dm_done_status}]
 
 # Snoop, west edge
-interface_budget $clk_outside $budget(sn) \
-  {sn_valid[*] sn_addr[*] sn_frame[*]} \
-  {}
+set_input_delay {*}$clk_outside -max $budget(sn) [get_ports {sn_valid[*]}]
+set_input_delay {*}$clk_outside -max $budget(sn) [get_ports {sn_addr[*]}]
+set_input_delay {*}$clk_outside -max $budget(sn) [get_ports {sn_frame[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {sn_valid[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {sn_addr[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {sn_frame[*]}]
 
 # Verify read, east edge
-interface_budget $clk_outside $budget(vr) \
-  {vr_req_ready vr_rsp_valid vr_rsp_tag[*] vr_rsp_data[*]} \
-  {vr_req_valid vr_req_frame[*] vr_req_tag[*]}
+set_input_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_req_ready}]
+set_input_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_rsp_valid}]
+set_input_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_rsp_tag[*]}]
+set_input_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_rsp_data[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {vr_req_ready}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {vr_rsp_valid}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {vr_rsp_tag[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {vr_rsp_data[*]}]
+set_output_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_req_valid}]
+set_output_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_req_frame[*]}]
+set_output_delay {*}$clk_outside -max $budget(vr) [get_ports {vr_req_tag[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {vr_req_valid}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {vr_req_frame[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {vr_req_tag[*]}]
 
 # Translation unit, east edge
-interface_budget $clk_outside $budget(tu) \
-  {tu_break_valid tu_break_handle[*] tu_break_frame[*]} \
-  {tu_remap_valid tu_remap_page[*] tu_remap_frame[*] tu_remap_handle[*] tu_break_ready}
+set_input_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_break_valid}]
+set_input_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_break_handle[*]}]
+set_input_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_break_frame[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {tu_break_valid}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {tu_break_handle[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {tu_break_frame[*]}]
+set_output_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_remap_valid}]
+set_output_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_remap_page[*]}]
+set_output_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_remap_frame[*]}]
+set_output_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_remap_handle[*]}]
+set_output_delay {*}$clk_outside -max $budget(tu) [get_ports {tu_break_ready}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {tu_remap_valid}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {tu_remap_page[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {tu_remap_frame[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {tu_remap_handle[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {tu_break_ready}]
 
 # AXI4-Lite, east edge
-interface_budget $cfg_clk_outside $budget(axil) \
-  {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready} \
-  {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_awvalid}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_awaddr[*]}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_wvalid}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_wdata[*]}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_wstrb[*]}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_bready}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_arvalid}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_araddr[*]}]
+set_input_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_rready}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_awvalid}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_awaddr[*]}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_wvalid}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_wdata[*]}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_wstrb[*]}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_bready}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_arvalid}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_araddr[*]}]
+set_input_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_rready}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_awready}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_wready}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_bvalid}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_bresp[*]}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_arready}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_rvalid}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_rdata[*]}]
+set_output_delay {*}$cfg_clk_outside -max $budget(axil) [get_ports {axil_rresp[*]}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_awready}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_wready}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_bvalid}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_bresp[*]}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_arready}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_rvalid}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_rdata[*]}]
+set_output_delay {*}$cfg_clk_outside -min 0 [get_ports {axil_rresp[*]}]
 
 # Pass-through, north to south
-interface_budget $mclk_outside $budget(pt) \
-  {pt_in[*]} \
-  {pt_out[*]}
+set_input_delay {*}$mclk_outside -max $budget(pt) [get_ports {pt_in[*]}]
+set_input_delay {*}$mclk_outside -min 0 [get_ports {pt_in[*]}]
+set_output_delay {*}$mclk_outside -max $budget(pt) [get_ports {pt_out[*]}]
+set_output_delay {*}$mclk_outside -min 0 [get_ports {pt_out[*]}]
 
 # Scan chains
 # The chains take the clk flops first, then cfg_clk and mclk, in 16 equal runs, and a chain
 # that holds mclk flops begins with them. Chain 15 holds mclk flops alone and chain 14 begins in
 # mclk and ends in cfg_clk, so their ports in mclk count from mclk, and the rest from clk.
-interface_budget $clk_outside $budget(scan) \
-  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]} \
-  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-   scan_out[14]}
-interface_budget $mclk_outside $budget(scan) \
-  {scan_in[14] scan_in[15]} \
-  {scan_out[15]}
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[0]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[1]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[2]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[3]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[4]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[5]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[6]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[7]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[8]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[9]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[10]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[11]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[12]}]
+set_input_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_in[13]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[2]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[3]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[5]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[6]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[9]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[10]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[11]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[12]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[13]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[0]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[1]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[2]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[3]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[4]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[5]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[6]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[7]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[8]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[9]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[10]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[11]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[12]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[13]}]
+set_output_delay {*}$clk_outside -max $budget(scan) [get_ports {scan_out[14]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[1]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[2]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[3]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[5]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[6]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[9]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[10]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[11]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[12]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[13]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$mclk_outside -max $budget(scan) [get_ports {scan_in[14]}]
+set_input_delay {*}$mclk_outside -max $budget(scan) [get_ports {scan_in[15]}]
+set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_in[14]}]
+set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$mclk_outside -max $budget(scan) [get_ports {scan_out[15]}]
+set_output_delay {*}$mclk_outside -min 0 [get_ports {scan_out[15]}]
