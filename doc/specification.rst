@@ -685,8 +685,9 @@ and derives the positions from the macro sizes and the widths in the layout sett
      - 326.7 to 340.2
      - wires only beside the table rows, so that the east pins reach M5 and M6
 
-The staging macros stand in three rows of four columns on a 46.98 um row pitch from y = 43.2,
-which leaves a 43.2 um strip south of the field and a 42.84 um strip north of it. A staging
+The staging macros stand in three rows of four columns on a 52.38 um row pitch from y = 38.61,
+which leaves a 37.5 um strip south of the field and a 37.7 um strip north of it. The 5.58 um
+between two macro rows holds five rows for the pass-through repeaters inside the halos. A staging
 macro has all 521 signal pins on its west 46.8 um edge in R0 (48 nm apart, data out at the
 bottom, data in above it, then address and controls). The columns are MY, R0, MY and R0, so each
 pair faces its pins into a 19.44 um channel, with 1.08 um between the two pairs. A page slot is
@@ -740,7 +741,8 @@ The fences are inclusive, and the placer keeps other cells out of them.
   column they pushed the merge coordinator apart.
 * Pass-through. The first stage and the inverters that drive the crossing are fenced into a
   7 um band along the north edge of the field, just outside the halos, and the second stage
-  into one along the south edge. The pins are about 35 um away across the strips, and the
+  into one along the south edge. The two repeaters of each crossing wire are fenced into the
+  rows between the macro rows, over the four macro columns, one in each gap. The pins are about 35 um away across the strips, and the
   channel registers of the strips stand beyond the bands.
 * Port registers. The registers behind the ``dm_`` inputs and the ``sn_`` pins stand in a strip
   along the west edge, and those of the ``tu_``, ``vr_req_``, ``vr_rsp_data`` and ``axil_``
@@ -767,11 +769,13 @@ channel carries one 512-bit spine.
   multiplexers to the channel's read registers in the verify column.
 * Each half of the verify response runs from its pins along the east strip, beside its table
   row, to the port registers between the rows, and from there west between the rows.
-* The pass-through bus crosses the field north to south on M7, one unbuffered wire a bit of
-  about 150 um, driven by an INVx8 in the north band. No cell can stand over the field, and
-  when repair was left to buffer these nets it strung each one down the west band and back
-  (over 800 ps on mclk). The crossing nets are therefore kept from repair, and the router is
-  told their layer.
+* The pass-through bus crosses the field north to south on M7, driven by an INVx8 in the north
+  band and repeated by a BUFx6f in each gap between the macro rows, so that no piece is longer
+  than about 55 um. Left in one piece of 154 um, the wire read 196 ps of slew at its register
+  in sign-off's extraction, against the 90 ps limit (run pnr3_c). No cell can stand over a
+  macro, and when repair was left to buffer these nets it strung each one down the west band
+  and back (over 800 ps on mclk). The crossing nets are therefore kept from repair, and the
+  router is told their layer.
 
 Track pitches are from the technology LEF: M3 36 nm north-south, M4 48 nm east-west, M5 48 nm
 north-south, M6 64 nm east-west and M7 64 nm north-south. Free tracks subtract the power
@@ -819,18 +823,18 @@ scaled to the larger core by the same share of strap tracks.
      - 1174
      - 611 (beat spine, write controls, 75 pass-through)
      - 52%
-   * - north strip, 42.84 um
+   * - north strip, 37.7 um
      - M4, M6
-     - 1561
-     - 1474
+     - 1374
+     - 1298
      - 536 (east channel beat bus)
-     - 36%
-   * - south strip, 43.2 um
+     - 41%
+   * - south strip, 37.5 um
      - M4, M6
-     - 1575
-     - 1487
+     - 1367
+     - 1291
      - 536 (west channel read bus)
-     - 36%
+     - 42%
    * - field, north to south over the macro columns (133 um)
      - M5, M7
      - 4848

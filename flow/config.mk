@@ -49,6 +49,10 @@ export EAST_SETBACK          = 13.5
 export MACRO_HALO            = 2.0
 export MACRO_PLACE_HALO      = $(MACRO_HALO) $(MACRO_HALO)
 
+# Pass-through repeaters between the staging rows
+export REPEATER_ROWS         = 5
+export REPEATER_CELL         = BUFx6f_ASAP7_75t_R
+
 # Scan
 export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl

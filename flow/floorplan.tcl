@@ -97,9 +97,11 @@ proc place_pair {west east x y width channel {flipped 0}} {
 # Staging field: three rows, two channels, one page in each row of a channel. The slots run
 # north up the west channel and back south down the east one.
 set field_x0 [grid_x [expr {$core_x0 + $::env(WEST_BAND_WIDTH)}]]
-set field_rows_height [expr {3 * $staging_height}]
+# The rows stand apart by two halos and a few rows for the repeaters of the pass-through
+set repeater_gap [expr {2 * $halo + $::env(REPEATER_ROWS) * $row_height}]
+set row_pitch [expr {ceil(($staging_height + $repeater_gap) / $row_height - 1e-6) * $row_height}]
+set field_rows_height [expr {2 * $row_pitch + $staging_height}]
 set field_y0 [grid_y [expr {($core_y0 + $core_y1 - $field_rows_height) / 2.0}]]
-set row_pitch [expr {ceil($staging_height / $row_height - 1e-6) * $row_height}]
 
 set pair_x $field_x0
 set channel_boxes {}
@@ -120,6 +122,26 @@ for {set channel 0} {$channel < 2} {incr channel} {
 }
 set field_x1 $pair_end
 set field_y1 [expr {$field_y0 + 2 * $row_pitch + $staging_height}]
+
+# Repeater rows between the macro rows, over the four macro columns only, since the channels
+# have fences of their own
+set column_spans [dict create]
+dict for {slot halves} $staging {
+  dict for {half inst} $halves {
+    set box [$inst getBBox]
+    dict set column_spans [$box xMin] [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set repeater_boxes {}
+for {set row 0} {$row < 2} {incr row} {
+  set gap_y0 [expr {$field_y0 + $row * $row_pitch + $staging_height + $halo}]
+  set gap_y1 [expr {$field_y0 + ($row + 1) * $row_pitch - $halo}]
+  set boxes {}
+  foreach span [dict values $column_spans] {
+    lappend boxes [list {*}[lindex $span 0] $gap_y0 [lindex $span 1] $gap_y1]
+  }
+  lappend repeater_boxes $boxes
+}
 
 # Table banks: facing pairs against the north and south edges, set back from the east edge
 set pair_width [expr {2 * $table_width + $table_channel}]
@@ -237,10 +259,10 @@ set entry_stage [lsort -unique $entry_stage]
 set exit_stage [lsort -unique $exit_stage]
 
 # Field crossing
-# Nothing can be placed over the field, and repair strung each crossing net's buffers down the
-# west band and back (over 800 ps on mclk). Each crossing net is therefore one wire on M7, driven
-# from the entry band by a strong inverter and left alone by repair, and the bands hug the field
-# to keep that wire under 150 um.
+# Nothing can be placed over the macros, and repair strung each crossing net's buffers down the
+# west band and back (over 800 ps on mclk). Each crossing net is therefore a wire on M7, driven
+# from the entry band by a strong inverter, repeated in the two gaps between the macro rows and
+# left alone by repair, and the bands hug the field to keep the wire short.
 set crossing_nets {}
 set crossing_drivers {}
 foreach flop $exit_stage {
@@ -259,9 +281,33 @@ foreach flop $exit_stage {
 foreach driver $crossing_drivers {
   replace_cell [get_cells [$driver getName]] INVx8_ASAP7_75t_L
 }
+
+# Two repeaters on each crossing net, one in each gap between the macro rows, cut the wire into
+# thirds of about 50 um. In one piece the wire read 196 ps of slew at its register in sign-off's
+# extraction, twice the limit, against 123 ps in the flow's own.
+set south_repeaters {}
+set north_repeaters {}
+set repeated_nets {}
+foreach net $crossing_nets {
+  set load [lindex [get_pins -of_objects [get_nets $net] -filter "direction == input"] 0]
+  set south [insert_buffer -buffer_cell $::env(REPEATER_CELL) -load_pins [list $load] \
+    -buffer_name pass_repeater_south]
+  set south_inst [$block findInst [get_full_name $south]]
+  set north [insert_buffer -buffer_cell $::env(REPEATER_CELL) \
+    -load_pins [list [get_pins -of_objects $south -filter "direction == input"]] \
+    -buffer_name pass_repeater_north]
+  set north_inst [$block findInst [get_full_name $north]]
+  lappend south_repeaters $south_inst
+  lappend north_repeaters $north_inst
+  lappend repeated_nets $net [[[$north_inst findITerm Y] getNet] getName] \
+    [[[$south_inst findITerm Y] getNet] getName]
+}
+set crossing_nets $repeated_nets
 set_dont_touch [get_nets $crossing_nets]
 set ::field_crossing_nets $crossing_nets
-puts "Field crossing: [llength $crossing_nets] nets of [llength $exit_stage] exit registers"
+puts "Field crossing: [llength $crossing_nets] net segments of [llength $exit_stage] exit registers"
+fence passthrough_repeaters_south [lindex $repeater_boxes 0] $south_repeaters
+fence passthrough_repeaters_north [lindex $repeater_boxes 1] $north_repeaters
 
 set band_height [expr {26 * $row_height}]
 set entry_y0 [grid_y [expr {$field_y1 + $halo + $row_height}]]
