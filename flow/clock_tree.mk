@@ -37,5 +37,11 @@ export CLOCK_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEP      = 15
 export CLOCK_BALANCE_ROUNDS    = 16
 
+# Cells of the local trees. Left to pick from the libraries, the tree builder once took RVT
+# buffers throughout, and the clk registers ended 523 ps late on average at SS against 460 ps
+# with the SLVT ones that it had picked before.
+export CTS_BUFFERS            ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
 # Options of the tree builder beyond OpenROAD's own, if the tools give any
 export CTS_EXTRA_ARGS         ?=

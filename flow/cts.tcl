@@ -37,7 +37,8 @@ set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 # Every clock net that reaches no register is routed on the trunk layers, and the estimates
 # price it there too.
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_EXTRA_ARGS)
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
+  {*}$::env(CTS_EXTRA_ARGS)
 
 # Clock buffers inside a fence join its group, so that legalization may keep them there
 foreach clock {clk cfg_clk mclk} {
