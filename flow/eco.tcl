@@ -33,23 +33,33 @@ extract_for_corners $::env(RESULTS_DIR)/5_eco_before.spef
 puts "eco: before"
 source $::env(LAYOUT_DIR)/corner_slack.tcl
 
-# An ECO mends the last misses only. Beyond 5% of the shortest period the timing needs repair
-# before routing, and the layout is passed on as it is.
+# An ECO mends the last misses only. Beyond 5% of the shortest period setup needs repair
+# before routing, and only hold misses are mended, since setup repair that far out took a
+# routed layout from -76 to -101 ps.
 set period [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]
 set reach [expr {-0.05 * $period}]
-set worst 0.0
+set worst_setup 0.0
+set worst_hold 0.0
 foreach corner $::env(CORNERS) {
-  foreach side {max min} {
-    set worst [expr {min($worst, [worst_slack -$side -corner $corner])}]
-  }
+  set worst_setup [expr {min($worst_setup, [worst_slack -max -corner $corner])}]
+  set worst_hold [expr {min($worst_hold, [worst_slack -min -corner $corner])}]
 }
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
-if {$worst >= 0 && $limits == 0} {
+set repairs {}
+if {$worst_setup >= 0 && $worst_hold >= 0 && $limits == 0} {
   puts "eco: nothing to repair"
-} elseif {$worst < $reach} {
-  puts [format "eco: worst slack %.1f ps is beyond the reach of an ECO (%.1f ps), nothing changed" $worst $reach]
+} elseif {$worst_setup < $reach} {
+  puts [format "eco: worst setup slack %.1f ps is beyond the reach of an ECO (%.1f ps)" $worst_setup $reach]
+  if {$worst_hold < 0} {
+    set repairs {hold}
+  }
 } else {
+  set repairs {design hold setup}
+}
+
+if {[llength $repairs]} {
+  puts "eco: repairs $repairs"
   set before [dict create]
   foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
@@ -58,9 +68,13 @@ if {$worst >= 0 && $limits == 0} {
   # Repairs on the extracted parasitics
   remove_fillers
   global_route -start_incremental
-  repair_design
+  if {"design" in $repairs} {
+    repair_design
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  repair_timing -setup
+  if {"setup" in $repairs} {
+    repair_timing -setup
+  }
   detailed_placement
   check_placement -verbose
 
