@@ -87,10 +87,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # worse once it is timed flat with the chip.
 export HOLD_SLACK_MARGIN = 10
 
-# Slew is repaired to 20% inside its limit, because sign-off's extraction read 196 ps of slew
-# on a wire that the flow's put at 123 ps (run pnr3_c).
-export SLEW_MARGIN = 20
-
 # Hand-off views, one session a corner, the typical one included
 export TYPICAL_LIB_FILES = $(call kit_cell_libs,TT) $(kit_macro_libs)
 
