@@ -390,10 +390,11 @@ fence ingress_framing [list [list $framing_x0 [grid_y [expr {$handshake_y - 6.0}
 # Snoop kill register of the port
 # Its path runs from the sn_ pins in the south-west along the strip south of the staging field to
 # tu_remap_valid in the east. The compare takes most of the first cycle, so the register stands in
-# that strip about 60% of the way across the field, just south of the pass-through band, where
-# the two segments miss by about the same.
+# that strip three quarters of the way across the field, just south of the pass-through band,
+# where the two segments miss by about the same. At 60% the second missed by twice as much as the
+# first (-101 against -52 ps, run pnr4_h).
 # Left free, the placer set it anywhere from 60 um to 260 um from the west edge.
-set kill_x [grid_x [expr {$field_x0 + 0.6 * ($field_x1 - $field_x0)}]]
+set kill_x [grid_x [expr {$field_x0 + 0.75 * ($field_x1 - $field_x0)}]]
 set kill_y [grid_y [expr {$exit_y1 - $band_height - 6 * $row_height}]]
 set kill_registers {}
 foreach inst [$block getInsts] {
