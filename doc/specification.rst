@@ -959,11 +959,13 @@ Each clock has a trunk of its own from its port, built by the tree stage (``make
 where the registers stand. The registers are halved across the longer side of their spread
 until each half holds about 600, and a tap buffer stands at the centre of each. Above the taps a
 buffer stands halfway between its two children, so both see the same wire, with repeaters
-every 80 um at most. clk starts at the south centre and has 16 taps, cfg_clk one tap beside the
+every 80 um at most. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
 AXI4-Lite registers in the east, and mclk two taps, one in each pass-through strip, from the
 north edge. Each clock gate is a sink of the tap nearest its registers and is sized up to
 ICGx5, and the tree builder then builds the local trees under the taps and behind the gates and
-balances them. Copying a gate to every tap that its registers reach gave a tighter tree, but the
+balances them, from SLVT buffers. Left to choose, it once took RVT buffers throughout and the
+clk registers ended 60 ps later at SS, which every port path pays for through the derates on its
+clock paths. Copying a gate to every tap that its registers reach gave a tighter tree, but the
 netlist with the copies could not be proven equal to the RTL, and ICGx1 left 89 ps of slew at
 the first buffer behind a whole gate. Every clock net
 that reaches no register (the trunks and the inner levels) is routed on M6 and M7, so that at
