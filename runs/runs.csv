@@ -51,3 +51,8 @@ routing_c,2026-12-24,99f95d3+,views,-654,-720546,-127,35260,68141,14979,64.1,com
 grid_n,2026-12-24,e39176b,sign-off power and ir,,,,,,,,"first routed layout with only its grid rebuilt by flow/pdn.tcl (straps overlap signal wires), signoff --only power,ir, 29 min: PASS, 253.2 mW, VDD 2.43% (17.0 mV), VSS 2.82% (19.8 mV)"
 final_a,2026-12-24,284f091,final and whole sign-off,-270,-10010,-31,123,0,15537,59.17,integrated RTL with own clock trees and the denser grid on the 342.36 x 228.96 um die; extracted SS setup -270 ps (sign-off -274 ps; worst functional -149 ps); router 0 violations; flow drop 1.58%/1.23%; SLVT 13.65%; record final_layout.rst
 pnr3_c,2026-12-24,0eeb5f2,final and whole sign-off,-76,-799,19,180,0,15399,58.99,scan ports timed on their chain's clock; scan_en buffered; north table row R180/MX; sign-off setup SS -68.8 ps (45 endpoints); record scan_ports.rst
+pnr4_a,2026-12-24,2199f50+,final and sign-off electrical,-60,-2858,-23,115,0,,,"pass-through repeaters between the staging rows, slew margin 20%, setup margin 20 ps; sign-off electrical 10 pins over at SS (453 in pnr3_c); hold FF -22.5 ps from the setup margin; record pass_through_repeaters.rst"
+pnr4_b,2026-12-24,2199f50+,final,-75,-3991,-4,,0,,,"repeaters and slew margin 20%; RVT local clock trees, clk mean 518 ps at SS; record pass_through_repeaters.rst"
+pnr4_f,2026-12-24,2199f50+,global route (stopped),,,,91021,,,,"SLVT local tree buffers with the slew margin; repair at global route buffered 6535 nets; record pass_through_repeaters.rst"
+pnr4_h,2026-12-24,2199f50+,final,-101,-953,4,144,0,,,"repeaters, SLVT tree buffers, no margin; hold ECO; snoop kill segments -52/-101 ps; record pass_through_repeaters.rst"
+pnr4_i,2026-12-24,2e613e7,final and whole sign-off,-62,-1801,3,192,0,15285,58.85,"pnr4_h with the port's snoop kill register at 75% of the field; snoop kill segments -33/-34 ps; record pass_through_repeaters.rst"

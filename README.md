@@ -12,89 +12,77 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/placement.png)
 
-The picture is the placement of run pnr3_c (runs/scan_ports.rst): the staging field of twelve
-macros in the middle with its two pin channels, the verify band east of it, and the table banks
+The picture is the placement of run pnr4_i (runs/pass_through_repeaters.rst): the staging field
+of twelve macros in three rows in the middle, with its two pin channels and the rows of
+pass-through repeaters between the macro rows, the verify band east of it, and the table banks
 in two rows on the east side, the north row turned upside down.
 
-**Status: not signed off.** Run pnr3_c (commit `0eeb5f2`) went from synthesis to GDS and through
-the whole sign-off run: SIGNOFF FAIL with 21 checks passed. Setup at SS misses by 68.8 ps on 45
-input-port endpoints (tu_break_handle, vr_rsp_data, vr_req_ready, sn_addr), output setup by
-31.4 ps at tu_remap_valid (the second snoop-kill segment); setup at TT and FF and hold in both
-modes pass. 453 pins are over the 90 ps transition limit at SS, 433 of them on the unbuffered
-pass-through bus across the field. The own clock-slew check fails (71.5 ps against 60 ps). DRC
-on 161 windows found no rule beyond those that stock blocks break. The clocks, sdc,
-constrained and exceptions checks gave no verdict: the sign-off audit session timed out after
-60 minutes, listed as a tool item. Every miss stands in signoff/pending with its figure. The
-table below still carries the figures of run final_a where pnr3_c has none.
+**Status: not signed off.** Run pnr4_i (commit `2e613e7`) went from synthesis to GDS and through
+the whole sign-off run: SIGNOFF FAIL with 22 checks passed. Setup at SS misses by 65.0 ps on 168 endpoints (TNS
+-2.01 ns), all of them input-port paths or the paths just behind them (vr_rsp_data,
+tu_break_handle, sn_addr, vr_req_ready, tu_break_frame); setup at TT and FF, hold in both modes
+and output setup pass. 43 pins are over the 90 ps transition limit at SS, against 453 in run
+pnr3_c, now that the pass-through bus is repeated in the field. The own clock-slew check fails
+(136 pins over 60 ps, worst 78.8 ps). The clocks, sdc, constrained and
+exceptions checks gave no verdict: their audit session at SS traces every port on its own,
+since each port's delay counts from its own reference register once the tree is built, and it
+ran past its 60-minute time-out. Every miss stands in signoff/pending with
+its figure.
 
 ## Targets and results
 
-Figures come from run final_a, built from commit `284f091` in the main build (the layout inputs
-are those of commit `7a6358d`). "Placed" is its placement at SS on the aged view with ideal
-clocks (`make place-timing`), "routed" the extracted layout of the final report, and
-"sign-off" the whole `signoff run` on that layout.
+Figures come from run pnr4_i, built from commit `2e613e7`. "Placed" is its placement at SS on
+the aged view with ideal clocks (`make place-timing`), "routed" the extracted layout of the
+final report, and "sign-off" the whole `signoff run` on that layout (runs/signoff.csv).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off -274 ps, 155 endpoints, TNS -8.9 ns (scan input paths; worst functional path -149 ps); -247 ps placed | `signoff run`, `make final` | open |
-| Setup at TT and FF | 0 ps | sign-off -126 ps at TT, -45 ps at FF (scan input paths) | `signoff run` | open |
-| cfg_clk and mclk setup | 1428 / 833 ps | +163 / +177 ps (placed) | `make place-timing` | met at placement |
-| Snoop kill, pins to kill register | 388 ps | -96 ps (placed) | same | open |
-| Snoop kill, kill register to `tu_remap_valid` | 303 ps | -137 ps (placed) | same | open |
-| Hold at SS, TT and FF | 0 ps | sign-off -23, -31 and -34 ps, both modes (scan input paths) | `signoff run` | open |
-| Maximum transition, data | 90 ps | sign-off 6,945 pins over at SS, worst 429 ps on the scan enable net (the flow's own report, which leaves that net out, 360) | `signoff run` | open |
-| Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | 82.1 ps at SS at `g_bank[7]`'s clock pin, 76.5 ps at an mclk buffer | `make clock-slew-routed` | open |
-| Clock trunk on M6 and M7 | at least 85% | clk 96.1%, cfg_clk 95.8%, mclk 98.0% (routed) | `make clock-layers-routed` | met |
-| SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 35 to 72 ps | build/pnr/clock_tree.rpt | near |
+| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off -65.0 ps, 168 endpoints, TNS -2.01 ns (input-port paths); routed -62.1 ps; placed -177 ps | `signoff run`, `make final` | open |
+| Setup at TT and FF, output setup | 0 ps | met | `signoff run` | met |
+| Hold at SS, TT and FF, both modes | 0 ps | met; routed +19.4 ps at SS, +2.8 ps at FF | `signoff run` | met |
+| Snoop kill, pins to kill register | 388 ps | -33 ps (-37 ps to the coordinator's copy), routed | `make final` | open |
+| Snoop kill, kill register to `tu_remap_valid` | 303 ps | -34 ps routed; met in sign-off's output setup | `make final`, `signoff run` | open |
+| Maximum transition, data | 90 ps | sign-off 43 pins over at SS, 6 at TT, 2 at FF, worst 170 ps | `signoff run` | open |
+| Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | 136 pins over at SS, worst 78.8 ps at an mclk tap buffer, 76.8 ps at the east channel's read registers | `make clock-slew-routed` | open |
+| Clock trunk on M6 and M7 | at least 85% | clk 96.2%, cfg_clk 97.6%, mclk 97.2% (routed) | `make clock-layers-routed` | met |
+| SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 25 to 63 ps | build/pnr/clock_tree.rpt | near |
 | Router violations | none | 0, no unrouted net | `make route-check` | met |
-| SLVT share | at most 25% | 13.65% of 122,105 instances | `make slvt-share` | met |
+| SLVT share | at most 25% | 11.02% of 120,872 instances | `make slvt-share` | met |
 | Outline | 1.5:1, long side east-west | 342.36 x 228.96 um die, 1.495:1 | `make floorplan-check` | met |
-| Utilization | 62% (routed) | 59.2% routed, 56.3% placed | `make routed-utilisation` | below, see RTL freeze |
+| Utilization | 62% (routed) | 58.85% routed | `make routed-utilisation` | below, see RTL freeze |
 | Signal layers | M1 to M7 | M7 top in the settings | `make floorplan-check` | met |
-| Static IR drop | 3% per rail | sign-off 1.65% VDD, 1.88% VSS, fed at the bumps | `signoff run` | met |
+| Static IR drop | 3% per rail | sign-off 1.58% VDD, 1.84% VSS, fed at the bumps | `signoff run` | met |
 | Scan | 16 balanced chains, 100 MHz shift | 16 chains of 991 or 992 flops, every chain shifts on the routed netlist | `make scan-sim-routed` | met |
-| Control outputs known after reset (four states) | no X | none unknown, RTL and routed netlist | `make reset-sim-routed` | met |
-| Equivalence with the RTL | proven | routed netlist equal | `make equiv-routed` | met |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors listed below | `make bench-ci` | met |
-| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | `make bench-ci` | met |
+| Control outputs known after reset (four states) | no X | none unknown on the routed netlist | `make reset-sim-routed` | met |
+| Equivalence with the RTL | proven | routed netlist equal (`make equiv-routed`); sign-off's equivalence passes | `make equiv-routed`, `signoff run` | met |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors listed below | `signoff run` | met |
+| Coverage | 90% lines and branches | 99.8% lines, 99.4% branches | `signoff run` | met |
 | Cycles per page at 50% verify rate | at most 64 | 64 | testbench, test=workload | met |
 | Probe latency | at most 8 cycles | 8 | testbench, test=workload | met |
-| Synthesized cells | planned about 85,000 | 48,525 (37,200 um2 with macros); 122,105 routed instances | build/synth | NUM_BANKS = 8 |
+| Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 120,852 routed cells | build/synth | NUM_BANKS = 8 |
 
 ### Sign-off run
 
-`signoff run signoff/dedup_engine.toml -j 4 --record` ran on the layout of run final_a. After
-80 minutes its DRC had covered 69 of the die's 161 DRC windows and the setup audits at SS
-were still running, so the run was stopped before its verdict, and runs/signoff.csv was not
-written. The mutants and the clock, SDC and exception checks of this layout are therefore not
-checked, and the DRC only in part. The checks that finished:
+`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr4_i: SIGNOFF FAIL, 22 checks passed, in 72 minutes.
 
-| Check | Outcome on final_a |
+| Check | Outcome on pnr4_i |
 |---|---|
-| lock, size, placement, design, grid, macros, parasitics, corners, rtl, coverage, bench, gatesim, equiv, power, lvs | pass |
-| ir | drop 1.65% on VDD and 1.88% on VSS, fed at the bumps; the check failed only on a stale open-items row, now removed |
-| routing | passes its items; failed only on a stale open-items row, now removed |
-| slack | setup -274 ps at SS (155 endpoints), -126 ps at TT, -45 ps at FF; hold -23 to -34 ps in both modes; `tu_remap_valid` -87 ps |
-| electrical | 6,945 pins over the 90 ps transition limit at SS (scan enable without a buffer tree), one port without a buffer |
-| structure, crossings | failed on items now listed with reasons (below) |
-| antenna | N/A, the kit has no antenna rules |
-| drc | not finished: 116,332 markers in the 69 of 161 windows that finished, most of them via enclosure rules at the supply grid's via stacks |
-| mutants, clocks, sdc, constrained, exceptions, levels, goals | not finished when the run was stopped |
+| lock, size, placement, structure, design, grid, crossings, coverage, parasitics, corners, macros, equiv, lvs, bench, rtl, power, gatesim, ir, routing, drc, mutants, goals | pass |
+| slack | setup -65.0 ps at SS, 168 endpoints (listed); it failed on the open-items row for output setup, which now passes and is gone |
+| electrical | 43 pins over the 90 ps transition limit at SS, 6 at TT, 2 at FF (listed) |
+| clocks, sdc, constrained, exceptions | no verdict: the audit session at SS passed its time-out (listed) |
+| antenna, frozen, rebuilt, levels, faults, record | N/A |
 
-The structure check failed on the two lockup latches, the four AXI4-Lite response bits tied to
-OKAY and the 33 write bits that no register keeps, and the crossing check on chain 15, which
-ends on a pass-through register and leaves by a clk port. Each is now listed with its reason in
-signoff/dedup_engine.toml, and `signoff run --only structure,crossings` on the same layout
-passes both (7 of 7 and 5 of 5 items). The rows for routing and drop in signoff/pending were
-stale and are gone.
+Power is 215.2 mW at TT on the workload run, 130.8 mW of it in the macros. DRC ran 258 rules
+and found no violation beyond the markers that stock blocks carry (190,690).
 
 ## RTL freeze
 
-The RTL is frozen at commit `b03b46a` (unchanged through `284f091`). From now on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit. Run final_a
-routes 15,537 um2 of standard cells and 211 um2 of taps beside 29,909 um2 of macros, 59.2% of
-the 340.2 x 226.8 um core. At exactly 62% the same area would take a 73,640 um2 core, 332.4 x
-221.6 um (a 334.5 x 223.7 um die). The outline stays at 342.36 x 228.96 um, because the core
+The RTL is frozen at commit `b03b46a`, and no RTL change has been made since. An RTL change
+needs a reason from a report, a review or a failing test, written in its commit. Run pnr4_i
+routes 15,285 um2 of standard cells and 214 um2 of taps beside 29,909 um2 of macros, 58.85% of
+the 340.2 x 226.8 um core. At exactly 62% the same area would take a 73,240 um2 core, 331.4 x
+221.0 um (a 333.6 x 223.1 um die). The outline stays at 342.36 x 228.96 um, because the core
 sized for 62% in the plan overflowed the verify band by 26,000 tracks (run routing_a) and the
 extra width went there.
 
@@ -103,29 +91,26 @@ extra width went there.
 Done: the specification and interface, the reference model (Python) and check vectors, two
 Murphi protocol models (both pass; the cycle-level one has the RTL's two-stage remap choice),
 the RTL, the self-checking testbench (twelve runs; coverage and mutants pass), the aged kit
-view, the constraints of both modes, synthesis, the floorplan, supply grid and scan scripts,
-placement, the clock tree stage (own trunks, an early SRAM branch, cfg_clk balanced to clk),
-routing with repair at both corners, the ECO stage, the final report and GDS, the hand-off
-views, and `make signoff` with the project's own checks. The landing checks (`make ci`) now
-route the full design and prove the routed netlist equal to the RTL; on a clean checkout of
-commit `61d3b14` they took 33 minutes and all 13 steps passed.
+view, the constraints of both modes, synthesis, the floorplan with repeater rows for the
+pass-through bus, supply grid and scan scripts, placement, the clock tree stage (own trunks,
+SLVT local trees, an early SRAM branch, cfg_clk balanced to clk), routing with repair at both
+corners, the ECO stage (hold alone when setup is beyond its reach), the final report and GDS,
+the hand-off views, and `make signoff` with the project's own checks.
 
-Open, with its figure in signoff/pending: setup at SS, TT and FF (the scan input paths, which
-need the chains to start at the flop nearest their pin, and the functional paths behind them:
-the first snoop-kill segment, `vr_req_ready` into the merge slot states, the second snoop-kill
-segment and the CSR flush request), hold on the scan input paths, the transition limit on the
-scan enable net (repair leaves a net under case analysis alone, so it needs a buffer tree of
-its own), the clock slew at the north table banks and two mclk buffers, and 25 tracks of
-overflow in the staging channels at the trial route of the placement. The ECO stage acts only
-within 5% of the clock period, so it has not yet run on this layout. The 4-bank configuration has not been checked.
+Open, with its figure in signoff/pending: setup at SS on input-port paths, whose registers need
+hold buffers against the mean clock arrival while every such path also pays the aged derates on
+the clock paths that it does not share with the reference register; the transition limit on 43
+pins at SS, long nets that sign-off's extraction reads slower than the flow's; the clock slew
+at the east channel's read registers and the mclk tap buffers; and 22 tracks of overflow in the
+staging channels at the trial route of the placement, which detailed routing clears. The
+4-bank configuration has not been checked.
 
 Two mutants survive the testbench and have no better test yet. Mutant 95 holds
 `at_last_beat && probe_waiting` at 0 in the ingress ready: a probe waits at most about 12 cycles
 for its bank, and the next last beat comes at least 59 cycles after the residue, so the
 interlock never acts in any run the bench can make. Mutant 19 holds
 `compare_op == OP_FLUSH` at 0 in the logic of a bank's `walk_busy`, which ends that bank's flush
-walk a cycle early, an order that the interface leaves free. Mutant and coverage figures come
-from the landing checks of commit `61d3b14`.
+walk a cycle early, an order that the interface leaves free.
 
 ## Building
 
