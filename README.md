@@ -95,7 +95,9 @@ view, the constraints of both modes, synthesis, the floorplan with repeater rows
 pass-through bus, supply grid and scan scripts, placement, the clock tree stage (own trunks,
 SLVT local trees, an early SRAM branch, cfg_clk balanced to clk), routing with repair at both
 corners, the ECO stage (hold alone when setup is beyond its reach), the final report and GDS,
-the hand-off views, and `make signoff` with the project's own checks.
+the hand-off views, and `make signoff` with the project's own checks. The landing checks
+(`make ci`) route the full design and prove the routed netlist equal to the RTL; on a clean
+checkout of commit `0ffaf9d` with an empty HOME they took 26 minutes and all 13 steps passed.
 
 Open, with its figure in signoff/pending: setup at SS on input-port paths, whose registers need
 hold buffers against the mean clock arrival while every such path also pays the aged derates on
@@ -130,7 +132,7 @@ build/ holds every result and is rebuilt from the committed files.
 | `make clock-slew` / `make clock-layers` | clock-path slew at every clock pin (SS, TT, FF, both modes) and trunk wire by layer, on the tree stage or (`-routed`) the final layout |
 | `make grid-drop grid-vias grid-drc` | the supply grid's drop at the bumps, its via cut spacing and the router's rule check on it |
 | `make route route-check` | global route with repair at both corners, detailed route and filler cells; the routed layout held to the open items |
-| `make eco` | a timing ECO on the routed layout (`flow/eco.tcl`), which passes the layout on unchanged when nothing is in its reach |
+| `make eco` | a timing ECO on the routed layout (`flow/eco.tcl`); with setup beyond 5% of the period it mends hold alone, and with nothing to mend it passes the layout on unchanged |
 | `make final` | final report, DEF, netlist and GDS into build/final |
 | `make views` | hand-off LEF, Liberty and SPEF by corner, netlist and SDC by mode into build/views |
 | `make signoff` | every stage from the kit to the views, then the sign-off command and the project's own checks |
