@@ -18,16 +18,17 @@ pass-through repeaters between the macro rows, the verify band east of it, and t
 in two rows on the east side, the north row turned upside down.
 
 **Status: not signed off.** Run pnr4_i (commit `2e613e7`) went from synthesis to GDS and through
-the whole sign-off run: SIGNOFF FAIL with 22 checks passed. Setup at SS misses by 65.0 ps on 168 endpoints (TNS
--2.01 ns), all of them input-port paths or the paths just behind them (vr_rsp_data,
-tu_break_handle, sn_addr, vr_req_ready, tu_break_frame); setup at TT and FF, hold in both modes
-and output setup pass. 43 pins are over the 90 ps transition limit at SS, against 453 in run
+the whole sign-off run: SIGNOFF FAIL with 22 checks passed. Setup at SS misses by 65.0 ps on
+168 endpoints (TNS -2.01 ns). 156 of them are input-port paths (108 from vr_rsp_data into the
+verify response registers, then tu_break_frame, tu_break_handle, vr_req_ready, sn_addr and
+dm_data), and the rest are the CSR flush request into the merge coordinator, six staging write
+data bits into the SRAMs and three single paths. Setup at TT and FF, hold in both modes and
+output setup pass. 43 pins are over the 90 ps transition limit at SS, against 453 in run
 pnr3_c, now that the pass-through bus is repeated in the field. The own clock-slew check fails
 (136 pins over 60 ps, worst 78.8 ps). The clocks, sdc, constrained and
 exceptions checks gave no verdict: their audit session at SS traces every port on its own,
 since each port's delay counts from its own reference register once the tree is built, and it
-ran past its 60-minute time-out. Every miss stands in signoff/pending with
-its figure.
+ran past its 60-minute time-out. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
