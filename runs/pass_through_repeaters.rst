@@ -145,12 +145,23 @@ branches), mutants (29 of 30), gate simulation, equivalence, LVS, DRC (258 rules
 violation), power (215.2 mW at TT) and drop (1.58% VDD, 1.84% VSS) pass. The clocks, sdc,
 constrained and exceptions checks again gave no verdict: the audit session at SS traces each
 port alone, since each port's delay counts from its own reference register once the tree is
-built, and it ran past its 60-minute time-out.
+built, and it ran past its 60-minute time-out. Run alone on the same layout with
+``patience = 3`` (``signoff run --only clocks,sdc,constrained,exceptions``), the audit took 88
+minutes. sdc, constrained and exceptions pass; clocks passes the tree and the clock-pin slew at
+TT (55.3 ps) and fails on port skew:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.074318 ns (at most 0.0357),
+        u_ingress.staging_write_select[1]$_SDFF_PP0_/CLK at 0.4922, mean 0.4179;
+        2 of 2038 port registers over
 
 Left open
 ---------
 
 The clock slew check fails on more pins than in pnr3_c, most of them the east channel's read
-registers (76.8 ps at SS) and the mclk tap buffers (78.8 ps). Setup at SS misses on input
+registers (76.8 ps at SS) and the mclk tap buffers (78.8 ps). The two ingress registers
+``staging_write_select[0]`` and ``[1]`` have their clock 74 ps after the mean at SS, and the
+tree has no way yet to hold port registers near the mean. Setup at SS misses on input
 paths whose registers need hold buffers against the mean clock arrival. The port paths were
 not studied at the level of the RTL.

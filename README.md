@@ -25,10 +25,13 @@ dm_data), and the rest are the CSR flush request into the merge coordinator, six
 data bits into the SRAMs and three single paths. Setup at TT and FF, hold in both modes and
 output setup pass. 43 pins are over the 90 ps transition limit at SS, against 453 in run
 pnr3_c, now that the pass-through bus is repeated in the field. The own clock-slew check fails
-(136 pins over 60 ps, worst 78.8 ps). The clocks, sdc, constrained and
+(136 pins over 60 ps, worst 78.8 ps). In the whole run the clocks, sdc, constrained and
 exceptions checks gave no verdict: their audit session at SS traces every port on its own,
 since each port's delay counts from its own reference register once the tree is built, and it
-ran past its 60-minute time-out. Every miss stands in signoff/pending with its figure.
+ran past its 60-minute time-out. Run alone on the same layout with three times the time-out
+(88 minutes), sdc, constrained and exceptions pass, and clocks fails on two ingress registers
+that stand 74 ps after the mean clock arrival at SS against 35.7 ps. Every miss stands in
+signoff/pending with its figure.
 
 ## Targets and results
 
@@ -45,6 +48,7 @@ final report, and "sign-off" the whole `signoff run` on that layout (runs/signof
 | Snoop kill, kill register to `tu_remap_valid` | 303 ps | -34 ps routed; met in sign-off's output setup | `make final`, `signoff run` | open |
 | Maximum transition, data | 90 ps | sign-off 43 pins over at SS, 6 at TT, 2 at FF, worst 170 ps | `signoff run` | open |
 | Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | 136 pins over at SS, worst 78.8 ps at an mclk tap buffer, 76.8 ps at the east channel's read registers | `make clock-slew-routed` | open |
+| Port registers' clock arrival | within 35.7 ps of the mean | 2 of 2,038 clk port registers 74 ps late at SS | `signoff run --only clocks` | open |
 | Clock trunk on M6 and M7 | at least 85% | clk 96.2%, cfg_clk 97.6%, mclk 97.2% (routed) | `make clock-layers-routed` | met |
 | SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 25 to 63 ps | build/pnr/clock_tree.rpt | near |
 | Router violations | none | 0, no unrouted net | `make route-check` | met |
@@ -71,7 +75,7 @@ final report, and "sign-off" the whole `signoff run` on that layout (runs/signof
 | lock, size, placement, structure, design, grid, crossings, coverage, parasitics, corners, macros, equiv, lvs, bench, rtl, power, gatesim, ir, routing, drc, mutants, goals | pass |
 | slack | setup -65.0 ps at SS, 168 endpoints (listed); it failed on the open-items row for output setup, which now passes and is gone |
 | electrical | 43 pins over the 90 ps transition limit at SS, 6 at TT, 2 at FF (listed) |
-| clocks, sdc, constrained, exceptions | no verdict: the audit session at SS passed its time-out (listed) |
+| clocks, sdc, constrained, exceptions | no verdict: the audit session at SS passed its time-out. Run alone with `patience = 3` (`signoff run --only clocks,sdc,constrained,exceptions`, 88 minutes): sdc, constrained and exceptions pass; clocks fails on port skew, `u_ingress.staging_write_select[0]` and `[1]` 74 ps after the mean at SS (listed), while the tree and the clock-pin slew at TT (55.3 ps) pass |
 | antenna, frozen, rebuilt, levels, faults, record | N/A |
 
 Power is 215.2 mW at TT on the workload run, 130.8 mW of it in the macros. DRC ran 258 rules
@@ -104,7 +108,8 @@ Open, with its figure in signoff/pending: setup at SS on input-port paths, whose
 hold buffers against the mean clock arrival while every such path also pays the aged derates on
 the clock paths that it does not share with the reference register; the transition limit on 43
 pins at SS, long nets that sign-off's extraction reads slower than the flow's; the clock slew
-at the east channel's read registers and the mclk tap buffers; and 22 tracks of overflow in the
+at the east channel's read registers and the mclk tap buffers; two ingress port registers
+whose clock arrives 74 ps after the mean; and 22 tracks of overflow in the
 staging channels at the trial route of the placement, which detailed routing clears. The
 4-bank configuration has not been checked.
 
