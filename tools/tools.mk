@@ -16,6 +16,9 @@ export OPENROAD_EXE
 export NUM_CORES := $(THREADS)
 export NET_LAYERS_TCL := $(CURDIR)/tools/hooks/net_layers.tcl
 
+# The ECO stage's repair of the routed layout, with the router's own command
+export ROUTED_REPAIR_TCL := $(CURDIR)/tools/hooks/routed_repair.tcl
+
 # The router's tree builder spends skew on setup unless it is bounded (ps)
 export CTS_EXTRA_ARGS := -max_skew 40
 
