@@ -12,9 +12,14 @@
 # each gate as a sink of its tap and builds the tree behind it.
 export CLOCK_GATE_COPIES       = 0
 export CLOCK_GATE_MASTER       = ICGx5_ASAP7_75t_L
-export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
+# Every port path pays the aged derates on the whole latency of its reference register, which
+# shares no clock path with it, so the trunk is kept short in time: SLVT buffers, and a repeater
+# only every 160 um. With LVT buffers every 80 um the clk registers ended 441 ps after the port
+# at SS on the placement and the routed layout missed setup by 69 ps before its ECO (run
+# pnr5_a); with these 371 ps and 39 ps (run pnr5_b).
+export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_SINKS         = 600
-export CLOCK_TRUNK_SEGMENT     = 80
+export CLOCK_TRUNK_SEGMENT     = 160
 export CLOCK_WIRE_LAYER        = M5
 
 # Clock nets that reach no register (trunks and inner levels) route on these layers. The flow's
@@ -31,6 +36,17 @@ export SRAM_NEIGHBOURS         = 64
 export SRAM_REACH              = 90
 export SRAM_WIDE_LENGTH        = 40
 export SRAM_WIDE_WIRE          = 6
+
+# Port registers: the window around the clock's mean arrival that each is held to, below
+# sign-off's 35.7 ps (5% of the clk period) for what routing adds, the farthest driver that one
+# may move to (um), and the clock-path slew limit that such a driver must stay well within (ps)
+export PORT_CLOCK_WINDOW       = 15
+export PORT_CLOCK_REACH        = 40
+export CLOCK_SLEW_LIMIT        = 60
+
+# Clock leaves after the repair on the global routes: the farthest a register may stand from
+# its leaf buffer before it gets a new one (um)
+export LEAF_REACH              = 30
 
 # cfg_clk against clk (ps)
 export CLOCK_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L

@@ -648,11 +648,13 @@ proc mean_register_arrival {clock} {
   expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
-# Buffers behind a clock's root buffer, one at a time, until its registers end within half a
-# buffer of the reference clock's. What a buffer adds is measured as it goes.
+# Buffers ahead of a clock's root buffer, one at a time, until its registers end within half a
+# buffer of the reference clock's. What a buffer adds is measured as it goes. They stand between
+# the port and the root, so that the root still drives the trunk's first wire: behind it, the
+# last small buffer drove that wire with 84 ps of slew once the trunk segments were 160 um.
 proc delay_clock {clock reference} {
   set root [[ord::get_db_block] findInst ${clock}_root]
-  set net [[[$root findITerm [lindex [buffer_pins [$root getMaster]] 1]] getNet] getName]
+  set net [[[$root findITerm [lindex [buffer_pins [$root getMaster]] 0]] getNet] getName]
   lassign [box_centre [$root getBBox]] x y
   set step $::env(CLOCK_BALANCE_STEP)
   set added {}
@@ -674,5 +676,219 @@ proc delay_clock {clock reference} {
   }
   puts [format "Clock %s: %d delay buffers, registers end %.1f ps against %.1f ps for %s" \
     $clock [llength $added] $time $target $reference]
+  return $added
+}
+
+# Port registers
+# Sign-off holds every register on a port path to within a window of its clock's mean arrival,
+# since each port's delay counts from that mean. The tree builder balances by cluster, and a
+# cluster at the end of a deep branch can leave such a register far behind the mean (two
+# ingress registers 74 ps late at SS in run pnr4_i). Each port register that ends more than
+# PORT_CLOCK_WINDOW from the mean moves to the driver of its clock gating domain nearby whose
+# arrival comes nearest to the mean; a move that does not bring it nearer is taken back.
+
+# Clock pins of the registers that start or end a path at a port of the clock, scan ports aside
+proc port_register_pins {clock} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set found [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set inst [$pin instance]
+    foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      dict set found [get_full_name $pin] $pin
+    }
+  }
+  set pins {}
+  set clock_object [get_clocks $clock]
+  dict for {name pin} $found {
+    if {[lsearch -exact [get_property $pin clocks] $clock_object] >= 0 &&
+        ![is_macro [db_inst [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The first clock gate above a clock net, or "" for none: registers keep their gate
+proc gating_domain {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst getName]
+    }
+    lassign [buffer_pins [$inst getMaster]] input output
+    if {$input eq "" || [llength [$inst getITerms]] > 4} {
+      return ""
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc even_port_registers {clock} {
+  set window $::env(PORT_CLOCK_WINDOW)
+  set reach [to_dbu $::env(PORT_CLOCK_REACH)]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  # Drivers of local trees (trunk cells aside) with their domain, place, arrival and slew
+  set drivers {}
+  foreach out [clock_tree_drivers $clock] {
+    set inst [$out getInst]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    set pin [sta_pin $out]
+    lappend drivers [list $out [gating_domain [$out getNet]] $x $y [late_arrival $pin] [pin_slew $pin]]
+  }
+  set moves {}
+  foreach pin [port_register_pins $clock] {
+    set arrival [late_arrival $pin]
+    if {abs($arrival - $mean) <= $window} {
+      continue
+    }
+    set inst [db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set domain [gating_domain $net]
+    lassign [box_centre [$inst getBBox]] x y
+    # What the register's own net adds behind its driver
+    set behind [expr {$arrival - [late_arrival [sta_pin [$net getFirstOutput]]]}]
+    set best ""
+    foreach driver $drivers {
+      lassign $driver out driver_domain driver_x driver_y driver_arrival driver_slew
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$driver_domain ne $domain || $distance > $reach || $driver_slew > 0.75 * $::env(CLOCK_SLEW_LIMIT) ||
+          [$out getNet] eq $net} {
+        continue
+      }
+      set miss [expr {abs($driver_arrival + min($behind, 10.0) - $mean)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $out]
+      }
+    }
+    if {$best ne "" && [lindex $best 0] < abs($arrival - $mean)} {
+      lappend moves [list $iterm $net $pin $arrival]
+      $iterm disconnect
+      $iterm connect [[lindex $best 1] getNet]
+    }
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach move $moves {
+    lassign $move iterm net pin before
+    set after [late_arrival $pin]
+    if {abs($after - $mean) >= abs($before - $mean)} {
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      incr kept
+      puts [format "Port register %s: %.1f to %.1f ps from the mean" [get_full_name $pin] \
+        [expr {$before - $mean}] [expr {$after - $mean}]]
+    }
+  }
+  if {$kept < [llength $moves]} {
+    estimate_parasitics -placement
+  }
+  puts [format "Clock %s: %d of %d moves of port registers kept, mean %.1f ps" $clock $kept \
+    [llength $moves] $mean]
+}
+
+# Clock leaves after repair
+# Setup repair on the global routes moves cells along late paths, registers among them, and in
+# run pnr5_b it took registers up to 98 um from the leaf buffers that the tree had given them:
+# one leaf net reached 27 registers over 198 um, with 165 ps of clock slew at SS. Keeping the
+# cells in place cost that repair 51 ps of setup (run pnr5_c), so the moves stay and the leaves
+# follow: each register more than LEAF_REACH from its leaf buffer goes to a new buffer of the
+# same kind, driven from the same net as its old one and placed amid the registers that it
+# takes. Registers within twice the reach of the first one of a group share its buffer.
+proc regroup_far_registers {} {
+  set block [ord::get_db_block]
+  set reach [to_dbu $::env(LEAF_REACH)]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_macro $sink] || [is_clock_gate $sink] ||
+          [regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [box_centre [$sink getBBox]] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+        lappend far [list $iterm $sink_x $sink_y]
+      }
+    }
+    if {[llength $far]} {
+      lappend leaves [list $inst $far]
+    }
+  }
+  set added {}
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst far
+    set input_net [[buffer_input $inst] getNet]
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm sink_x sink_y
+        if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= 2 * $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      lassign [centre [lmap entry $group {list {} [lindex $entry 1] [lindex $entry 2]}]] x y
+      set name clkleaf_regroup_[llength $added]
+      set buffer [place_buffer $name [[$inst getMaster] getName] $x $y]
+      [buffer_input $buffer] connect $input_net
+      set net [buffer_output $buffer $name]
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+      lappend added $buffer
+    }
+  }
+  puts "Clock leaves: $moved registers more than $::env(LEAF_REACH) um from their leaf buffer\
+    moved to [llength $added] new ones"
   return $added
 }

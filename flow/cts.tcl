@@ -54,7 +54,7 @@ report_clock_figures "local trees"
 
 # cfg_clk against clk
 # The paths between the two are timed as synchronous, so cfg_clk, whose tree is short, waits
-# behind its root buffer until its registers end with those of clk.
+# ahead of its root buffer until its registers end with those of clk.
 set delay_cells [delay_clock cfg_clk clk]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
@@ -65,6 +65,11 @@ set sram_cells [hang_macro_clocks clk $sram_pins $::env(SRAM_CLOCK_LEAD)]
 set_dont_touch [lmap inst $sram_cells {$inst getName}]
 detailed_placement
 estimate_parasitics -placement
+
+# Port registers near their clock's mean arrival, once the SRAM branch has loaded the tree
+foreach clock {clk cfg_clk mclk} {
+  even_port_registers $clock
+}
 report_clock_figures "tree"
 report_sram_lead clk $sram_pins
 

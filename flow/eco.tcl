@@ -33,9 +33,11 @@ extract_for_corners $::env(RESULTS_DIR)/5_eco_before.spef
 puts "eco: before"
 source $::env(LAYOUT_DIR)/corner_slack.tcl
 
-# An ECO mends the last misses only. Beyond 5% of the shortest period setup needs repair
-# before routing, and only hold misses are mended, since setup repair that far out took a
-# routed layout from -76 to -101 ps.
+# An ECO mends the last misses only. The router's own routed repair (ROUTED_REPAIR_TCL) takes
+# back each round that loses, and runs at any miss. Without it, beyond 5% of the shortest period
+# setup needs repair before routing, and only hold misses are mended, since setup repair that
+# far out took a routed layout from -76 to -101 ps.
+set routed_repair [expr {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""}]
 set period [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]
 set reach [expr {-0.05 * $period}]
 set worst_setup 0.0
@@ -49,7 +51,7 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 set repairs {}
 if {$worst_setup >= 0 && $worst_hold >= 0 && $limits == 0} {
   puts "eco: nothing to repair"
-} elseif {$worst_setup < $reach} {
+} elseif {$worst_setup < $reach && !$routed_repair} {
   puts [format "eco: worst setup slack %.1f ps is beyond the reach of an ECO (%.1f ps)" $worst_setup $reach]
   if {$worst_hold < 0} {
     set repairs {hold}
@@ -58,7 +60,14 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $limits == 0} {
   set repairs {design hold setup}
 }
 
-if {[llength $repairs]} {
+if {[llength $repairs] && $routed_repair} {
+  puts "eco: repairs $repairs, by the router's routed repair"
+  remove_fillers
+  source $::env(ROUTED_REPAIR_TCL)
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+} elseif {[llength $repairs]} {
   puts "eco: repairs $repairs"
   set before [dict create]
   foreach net [$block getNets] {
@@ -100,7 +109,9 @@ if {[llength $repairs]} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+}
 
+if {[llength $repairs]} {
   extract_for_corners $::env(RESULTS_DIR)/5_eco_after.spef
   puts "eco: after"
   source $::env(LAYOUT_DIR)/corner_slack.tcl

@@ -1,2 +1,12 @@
-# Timing by corner on the global routes, after the repairs
+# After the repairs on the global routes: the clock leaves follow the registers that the repair
+# moved (regroup_far_registers in clock_trunks.tcl), then timing by corner
+source $::env(LAYOUT_DIR)/clock_trunks.tcl
+global_route -start_incremental
+set leaf_buffers [regroup_far_registers]
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+estimate_parasitics -global_routing
+
 source $::env(LAYOUT_DIR)/corner_slack.tcl
