@@ -9,4 +9,13 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
 estimate_parasitics -global_routing
 
+# The new leaves move clock arrivals by a few ps, which left hold 4.8 ps short at FF (run
+# pnr5_d), so hold is repaired once more on the global routes
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_hold.rpt
+estimate_parasitics -global_routing
+
 source $::env(LAYOUT_DIR)/corner_slack.tcl
