@@ -10,9 +10,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 # The new leaves move clock arrivals by a few ps, which left hold 4.8 ps short at FF (run
-# pnr5_d), so hold is repaired once more on the global routes
+# pnr5_d), so hold is repaired once more on the global routes, up to 0 ps alone: with the
+# flow's 10 ps margin it padded 417 ends with 3,398 buffers, and detailed routing then ended
+# with 88 violations around the east staging channel (run pnr5_e). The ECO stage pads hold to
+# the margin on the routed layout.
 global_route -start_incremental
-repair_timing_helper -hold
+repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_hold.rpt
