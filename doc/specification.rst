@@ -959,7 +959,11 @@ Each clock has a trunk of its own from its port, built by the tree stage (``make
 where the registers stand. The registers are halved across the longer side of their spread
 until each half holds about 600, and a tap buffer stands at the centre of each. Above the taps a
 buffer stands halfway between its two children, so both see the same wire, with repeaters
-every 80 um at most. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
+every 160 um at most; trunk buffers are SLVT BUFx16f. Every port path pays the aged derates
+(late 1.05 x 1.07, early 0.95) on the whole clock path of its reference register, which it
+does not share, so each picosecond of latency costs a port path about 0.17 ps. With LVT
+buffers every 80 um the clk registers ended 441 ps after the port at SS on the placement; with
+these they end 371 ps after it. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
 AXI4-Lite registers in the east, and mclk two taps, one in each pass-through strip, from the
 north edge. Each clock gate is a sink of the tap nearest its registers and is sized up to
 ICGx5, and the tree builder then builds the local trees under the taps and behind the gates and
@@ -975,10 +979,16 @@ The SRAM clock pins are kept off the tree while it is built and then get a branc
 buffers each. The first stands beside a driver of the clk tree and the second beside the
 macro, and the driver is chosen so that the macro leads the 64 registers nearest to it by
 about 50 ps. The north table banks have their clock pin at the far end of their channel, which
-holds no cells, so that wire is six times as wide. cfg_clk, whose tree is short, waits behind
-its root buffer until its registers end with those of clk. Timing repair runs after the tree,
-once the constraints are read again with the tree in place, because the port delays count
-from the mean clock arrival.
+holds no cells, so that wire is six times as wide. cfg_clk, whose tree is short, waits ahead
+of its root buffer until its registers end with those of clk. Sign-off holds each register on
+a port path to within 35.7 ps of its clock's mean arrival (5% of the clk period), so once the
+SRAM branch is in place every such register more than 15 ps from the mean moves to a driver
+of its own gating domain within 40 um whose arrival comes nearest the mean. Timing repair runs
+after the tree, once the constraints are read again with the tree in place, because the port
+delays count from the mean clock arrival. The repair on the global routes moves registers
+along late paths, some of them far from the leaf buffer that the tree gave them, so after it
+each register more than 30 um from its leaf buffer gets a new buffer of the same kind, driven
+from the same net as the old one and placed amid the registers that it takes.
 
 Placed figures
 --------------

@@ -56,3 +56,10 @@ pnr4_b,2026-12-24,2199f50+,final,-75,-3991,-4,,0,,,"repeaters and slew margin 20
 pnr4_f,2026-12-24,2199f50+,global route (stopped),,,,91021,,,,"SLVT local tree buffers with the slew margin; repair at global route buffered 6535 nets; record pass_through_repeaters.rst"
 pnr4_h,2026-12-24,2199f50+,final,-101,-953,4,144,0,,,"repeaters, SLVT tree buffers, no margin; hold ECO; snoop kill segments -52/-101 ps; record pass_through_repeaters.rst"
 pnr4_i,2026-12-24,2e613e7,final and whole sign-off,-62,-1801,3,192,0,15285,58.85,"pnr4_h with the port's snoop kill register at 75% of the field; snoop kill segments -33/-34 ps; record pass_through_repeaters.rst"
+eco_a,2026-12-24,2e613e7+,ECO trial on the routed layout of pnr4_i,-31,-1245,10,,0,,,"the router's routed repair in place of the ECO's own (8 threads, 161 s): -62.1 to -30.6 ps, slew pins 104 to 73; record clock_latency.rst"
+pnr5_a,2026-12-24,538d422+,ECO (stopped),-47,-2171,5,,,,,"port registers held near the mean, routed repair, LVT trunk every 80 um: clk mean 441.6 ps, global route -97.6 ps, routed -69.3 ps; stopped after two ECO rounds; record clock_latency.rst"
+pnr5_b,2026-12-24,538d422+,final,-23,-106,2,,0,,,"SLVT trunk every 160 um: clk mean 371.2 ps, global route -33.2 ps, routed -39.0 ps; 83 read registers of the east channel over the 60 ps clock-path limit, up to 164.9 ps at SS, after the repair moved them from their leaf; record clock_latency.rst"
+pnr5_c,2026-12-24,538d422+,global route (stopped),-85,-1104,4,,,,,"pnr5_b with cell moves off in the repair at global route: -84.7 ps against -33.2 ps; record clock_latency.rst"
+pnr5_d,2026-12-24,ce09afe,detailed route (stopped),-42,-542,-5,,0,,,"pnr5_b with new leaf buffers for 138 far registers (50 buffers); the buffers had no supply pins and the routed stage stopped; hold at FF -4.8 ps on the global routes; record clock_latency.rst"
+pnr5_e,2026-12-24,ca4194f,final,-21,-263,10,,88,15334,58.91,"leaf buffers with supply pins and hold repaired after them with the 10 ps margin (3398 buffers); detailed routing left 88 violations that the ECO's routing cleared; 8 threads to the clock tree, 14 from global route; its sign-off run was stopped after 8 minutes for pnr5_f; record clock_latency.rst"
+pnr5_f,2026-12-24,dc9fc85,final and whole sign-off,-13,-37,1,,0,15335,58.92,"hold after the new leaves repaired to 0 ps alone; detailed routing clean; 6 threads from global route on the clock tree of pnr5_d; record clock_latency.rst"
