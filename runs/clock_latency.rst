@@ -160,3 +160,24 @@ the read registers of the east staging channel. The
 new leaf buffers stand amid their registers and take their input from the old leaf's driver,
 whose net then runs as far: the moves of the repair are followed, but not at the slew that the
 tree had. pnr5_e read 282 pins over, worst 154.9 ps; pnr4_i 136 pins, worst 78.8 ps.
+
+Sign-off of pnr5_f
+------------------
+
+``signoff run signoff/dedup_engine.toml -j 8 --record`` (94 minutes): SIGNOFF OPEN, 25 checks
+passed, slack, clocks and electrical open on listed items.
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.01475 ns (at least 0), sn_addr[19] to
+                      u_translation.snoop_kill_port$_SDFF_PP0_/D; 51 of 35983 endpoints miss,
+                      by 0.2292 ns in all
+   OPEN  clocks       fail slew/func/TT: 73.128 ps (at most 60),
+                      u_staging.g_channel[1].read_register[455]$_DFF_P_/CLK; 21 of 15867 pins over
+   OPEN  electrical   fail slew/func/SS: 62 pins over; worst _072302_/A 0.1833 ns (at most 0.09)
+
+Against pnr4_i: setup at SS -65.0 to -14.8 ps and 168 to 51 endpoints (TNS -2.01 to
+-0.23 ns); hold at FF +5.3 to +7.0 ps; the port-register window now passes; the clock-pin slew
+at TT went from 55.3 ps (pass) to 73.1 ps; data-limit slew pins at SS from 43 to 62; power
+215.2 to 216.4 mW. The audit session, with three times its time-out, finished inside the whole
+run.

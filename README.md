@@ -18,7 +18,7 @@ pass-through repeaters between the macro rows, the verify band east of it, and t
 in two rows on the east side, the north row turned upside down.
 
 **Status: not signed off.** Run pnr5_f (commit `dc9fc85`) went from synthesis to GDS and through
-the whole sign-off run: when this was written, 20 of its checks had passed and slack, electrical, clocks, sdc, constrained and exceptions were still in the audit session that traces every port (about 90 minutes at SS); the figures below are read from the run's own timing reports. Setup at SS misses by 14.8 ps on 51 endpoints (TNS
+the whole sign-off run: SIGNOFF OPEN (not signed off) with 25 checks passed and slack, clocks and electrical open, each on a listed item, in 94 minutes. Setup at SS misses by 14.8 ps on 51 endpoints (TNS
 -0.23 ns), against 65.0 ps on 168 endpoints in run pnr4_i: the snoop kill registers from
 `sn_addr` (-14.8 ps), `vr_req_ready` into the merge slot states (9 endpoints), `tu_break_handle`
 into the port's break registers (8), `tu_break_frame` (16), `vr_rsp_data` into the verify
@@ -29,7 +29,7 @@ aged derates on that latency. The ECO stage now uses the router's routed repair.
 over the 90 ps transition limit at SS, 20 of them in clock trees, and the own clock-slew check
 fails (448 pins over 60 ps, worst 158.5 ps): the repair on the global routes moves registers
 far from their clock leaves, and the new leaf buffers that follow them are fed over long
-wires. In the flow's extraction the registers on port paths now stand within -23.9 and +15.5 ps of the mean clock arrival (35.7 ps allowed), where sign-off found two 74 ps late in pnr4_i. Every miss stands in signoff/pending with its figure.
+wires. The registers on port paths now meet sign-off's window around the mean clock arrival, where two stood 74 ps late in pnr4_i; the clocks check stays open on 21 register clock pins over 60 ps at TT (worst 73.1 ps at the east channel's read registers). Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -45,9 +45,9 @@ checks of `make signoff` were run on the files of that run.
 | Hold at SS, TT and FF, both modes | 0 ps | met; sign-off +26.6 ps at SS, +16.2 ps at TT, +7.0 ps at FF | `signoff run` | met |
 | Snoop kill, pins to kill register | 388 ps | -5.5 ps routed (both copies); -14.8 ps in sign-off | `make final`, `signoff run` | open |
 | Snoop kill, kill register to `tu_remap_valid` | 303 ps | +28.7 ps routed; met in sign-off's output setup | `make final`, `signoff run` | met |
-| Maximum transition, data | 90 ps | sign-off 62 pins over at SS, 17 at TT, 8 at FF in the func mode, worst 183 ps; 20 of those at SS in clock trees | `signoff run` | open |
+| Maximum transition, data | 90 ps | sign-off 62 pins over at SS, 17 at TT, 8 at FF in both modes, worst 183 ps; 20 of those at SS in clock trees | `signoff run` | open |
 | Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | 448 pins over, worst 158.5 ps at SS behind a clock gate whose first net runs 180 um; 23 register clock pins over at TT, worst 77.5 ps | own check (`make clock-slew-routed`) | open |
-| Port registers' clock arrival | within 35.7 ps of the mean | -23.9 to +15.5 ps in the flow's extraction; sign-off's verdict pending (74 ps late in pnr4_i) | `signoff run` | met in the flow |
+| Port registers' clock arrival | within 35.7 ps of the mean | every clk, cfg_clk and mclk port register within the window in sign-off (-23.9 to +15.5 ps in the flow's extraction); 74 ps late in pnr4_i | `signoff run` | met |
 | Clock trunk on M6 and M7 | at least 85% | clk 95.5%, cfg_clk 97.5%, mclk 98.4% (routed) | `make clock-layers-routed` | met |
 | SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 31 to 79 ps | build/pnr/clock_tree.rpt | near |
 | Router violations | none | 0, no unrouted net | `make route-check`, `make eco-check` | met |
@@ -67,17 +67,17 @@ checks of `make signoff` were run on the files of that run.
 
 ### Sign-off run
 
-`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr5_f, started at 23:30 UTC.
+`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr5_f: SIGNOFF OPEN, 25 checks passed, in 94 minutes.
 
 | Check | Outcome on pnr5_f |
 |---|---|
-| lock, size, design, placement, structure, grid, crossings, equiv, bench, lvs, macros, parasitics, corners, power, coverage, ir, rtl, gatesim, routing, drc, mutants | pass |
-| slack | not yet reported; the run's reports read setup -14.8 ps at SS on 51 endpoints (TNS -0.23 ns, listed), setup met at TT (+77.8 ps) and FF, hold met at SS (+26.6 ps), TT (+16.2 ps) and FF (+7.0 ps), output setup and hold met |
-| electrical | not yet reported; the reports read 62 pins over 90 ps at SS, 17 at TT, 8 at FF in the func mode (listed) |
-| clocks, sdc, constrained, exceptions | not yet reported: in the audit session at SS, which took 73 minutes on pnr4_i |
-| antenna, frozen, rebuilt | N/A |
+| lock, size, design, placement, structure, grid, crossings, equiv, bench, lvs, macros, parasitics, corners, power, coverage, ir, rtl, gatesim, routing, drc, mutants, exceptions, constrained, sdc, goals | pass |
+| slack | open (listed): setup -14.8 ps at SS, 51 of 35,983 endpoints, TNS -0.23 ns; setup at TT (+77.8 ps) and FF, hold at SS (+26.6 ps), TT (+16.2 ps) and FF (+7.0 ps), output setup and hold pass |
+| electrical | open (listed): 62 pins over 90 ps at SS, 17 at TT, 8 at FF, in both modes |
+| clocks | open (listed): clock-pin slew at TT, 21 of 15,867 pins over 60 ps, worst 73.1 ps at `u_staging.g_channel[1].read_register[455]`; the port registers' window and the rest of the tree pass |
+| antenna, frozen, rebuilt, levels, faults, record | N/A |
 
-Static IR drop is 1.57% on VDD and 1.84% on VSS. DRC found no violation beyond the markers
+Power is 216.4 mW at TT on the workload run. Static IR drop is 1.57% on VDD and 1.84% on VSS. DRC found no violation beyond the markers
 that stock blocks carry (196,353 in 15 rules). The whole run on pnr4_i, with the same
 configuration, ended SIGNOFF FAIL with 22 checks passed; the run table and
 runs/clock_latency.rst give its figures beside these.
@@ -113,7 +113,7 @@ derates take the whole clock latency, and the snoop kill's crossing of the die; 
 limit on 62 pins at SS, long nets that sign-off's extraction reads slower than the flow's and
 the clock nets below; the clock-path slew, where the repair on the global routes moves
 registers far from their clock leaves (up to 98 um) and the new leaf buffers that follow them
-are fed over long wires, and behind one clock gate whose first net runs 180 um; the clock-pin slew at TT that sign-off's clocks check reads, with 23 register clock pins over 60 ps in the flow's extraction; and
+are fed over long wires, and behind one clock gate whose first net runs 180 um; the clock-pin slew at TT that sign-off's clocks check reads (21 register clock pins over 60 ps, worst 73.1 ps); and
 the overflow in the staging channels at the trial route of the placement, which detailed
 routing clears. The 4-bank configuration has not been checked.
 
