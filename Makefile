@@ -273,8 +273,9 @@ place-check: $(PNR_DIR)/place_timing.rpt
 # Routing
 # Global route with antenna, slew, setup and hold repair at both corners, detailed route and
 # filler cells, each step saved by the flow (5_1_grt, 5_2_route, 5_3_fillcell, 5_route).
-ROUTE_INPUTS := $(PNR_DIR)/cts.sha256 flow/global_route.tcl flow/post_global_route.tcl \
-  flow/post_detail_route.tcl flow/corner_slack.tcl
+ROUTE_INPUTS := $(PNR_DIR)/cts.sha256 flow/pre_global_route.tcl flow/global_route.tcl flow/post_global_route.tcl \
+  flow/port_buffers.tcl flow/post_detail_route.tcl flow/clock_trunks.tcl flow/corner_slack.tcl \
+  tools/hooks/estimate_rules.tcl
 
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 	$(call stamp,$(ROUTE_INPUTS))

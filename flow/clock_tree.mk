@@ -14,12 +14,13 @@ export CLOCK_GATE_COPIES       = 0
 export CLOCK_GATE_MASTER       = ICGx5_ASAP7_75t_L
 # Every port path pays the aged derates on the whole latency of its reference register, which
 # shares no clock path with it, so the trunk is kept short in time: SLVT buffers, and a repeater
-# only every 160 um. With LVT buffers every 80 um the clk registers ended 441 ps after the port
+# only every 120 um. With LVT buffers every 80 um the clk registers ended 441 ps after the port
 # at SS on the placement and the routed layout missed setup by 69 ps before its ECO (run
-# pnr5_a); with these 371 ps and 39 ps (run pnr5_b).
+# pnr5_a); with SLVT buffers every 160 um 371 ps and 39 ps (run pnr5_b). At 160 um the first
+# segment of cfg_clk had 69 ps of slew at SS on the final layout (run pnr5_f).
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_SINKS         = 600
-export CLOCK_TRUNK_SEGMENT     = 160
+export CLOCK_TRUNK_SEGMENT     = 120
 export CLOCK_WIRE_LAYER        = M5
 
 # Clock nets that reach no register (trunks and inner levels) route on these layers. The flow's
@@ -47,6 +48,18 @@ export CLOCK_SLEW_LIMIT        = 60
 # Clock leaves after the repair on the global routes: the farthest a register may stand from
 # its leaf buffer before it gets a new one (um)
 export LEAF_REACH              = 30
+
+# A far register joins a leaf of its own domain within that reach whose arrival is within
+# LEAF_SKEW of its own leaf's (ps), LEAF_TAKE registers a leaf at most. Within 10 ps, 376 of
+# 447 leaves in reach were refused and 99 of 133 registers went to new buffers; within 30 ps,
+# 45 (run pnr6_c, on its global routes and on placement estimates).
+export LEAF_SKEW               = 30
+export LEAF_TAKE               = 16
+
+# Clock drivers of the local trees are sized up after the new leaves where a pin on their net
+# sees an edge slower than this on the global routes (ps). At 40 ps, 236 drivers changed and the
+# clk registers spread 72 ps on placement estimates; at 45 ps, 49 drivers, 70 ps (run pnr6_f).
+export CLOCK_DRIVER_SLEW       = 45
 
 # cfg_clk against clk (ps)
 export CLOCK_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L

@@ -819,14 +819,60 @@ proc even_port_registers {clock} {
 # Setup repair on the global routes moves cells along late paths, registers among them, and in
 # run pnr5_b it took registers up to 98 um from the leaf buffers that the tree had given them:
 # one leaf net reached 27 registers over 198 um, with 165 ps of clock slew at SS. Keeping the
-# cells in place cost that repair 51 ps of setup (run pnr5_c), so the moves stay and the leaves
-# follow: each register more than LEAF_REACH from its leaf buffer goes to a new buffer of the
-# same kind, driven from the same net as its old one and placed amid the registers that it
-# takes. Registers within twice the reach of the first one of a group share its buffer.
+# registers in place cost that repair 18 ps of setup (run pnr6_b), so the moves stay and the
+# leaves follow. A register more than LEAF_REACH from its leaf buffer joins the nearest leaf of
+# its own clock domain within that reach whose arrival is within LEAF_SKEW of its own leaf's,
+# LEAF_TAKE registers a leaf at most, and the rest go to new buffers. New buffers fed from the
+# old leaf's net, one for every far group, had up to 153 ps of slew at SS (run pnr5_f). Leaves
+# within twice the reach taking four registers more each left 145 clock pins over 60 ps at SS
+# on placement estimates against 6 without (run pnr6_c), so a join stays within the reach.
+
+# The clock domain of a net: the first clock gate above it, or the clock port's net
+proc leaf_domain {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst getName]
+    }
+    lassign [buffer_pins [$inst getMaster]] input output
+    if {$input eq "" || [llength [$inst getITerms]] > 4} {
+      return ""
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# The leaf of a domain nearest to x y within a reach, among those with an arrival within
+# LEAF_SKEW of the given one and fewer than a count of registers taken; "" for none
+proc nearest_leaf {leaves domain arrival x y reach take {except ""}} {
+  set best ""
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_domain leaf_x leaf_y leaf_arrival taken
+    if {$leaf_domain ne $domain || $name eq $except || $taken >= $take ||
+        abs($leaf_arrival - $arrival) > $::env(LEAF_SKEW)} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $name]
+    }
+  }
+  lindex $best 1
+}
+
 proc regroup_far_registers {} {
   set block [ord::get_db_block]
   set reach [to_dbu $::env(LEAF_REACH)]
-  set leaves {}
+  # Leaf buffers of the local trees, as {net domain x y arrival taken}, and their far registers
+  set leaves [dict create]
+  set far_registers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -841,54 +887,198 @@ proc regroup_far_registers {} {
     }
     lassign [box_centre [$inst getBBox]] x y
     set far {}
+    set registers 0
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
       if {![$iterm isInputSignal] || [is_macro $sink] || [is_clock_gate $sink] ||
           [regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
         continue
       }
+      incr registers
       lassign [box_centre [$sink getBBox]] sink_x sink_y
       if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
         lappend far [list $iterm $sink_x $sink_y]
       }
     }
-    if {[llength $far]} {
-      lappend leaves [list $inst $far]
+    if {$registers == 0} {
+      continue
+    }
+    dict set leaves [$inst getName] [list $net [leaf_domain $net] $x $y [late_arrival [sta_pin $driver]] 0]
+    foreach entry $far {
+      lappend far_registers [list [$inst getName] {*}$entry]
     }
   }
+
+  # Joining leaves nearby
+  set joined 0
+  set rest {}
+  foreach entry $far_registers {
+    lassign $entry old iterm x y
+    lassign [dict get $leaves $old] net domain leaf_x leaf_y arrival
+    set name [nearest_leaf $leaves $domain $arrival $x $y $reach $::env(LEAF_TAKE) $old]
+    if {$name eq ""} {
+      lappend rest $entry
+      continue
+    }
+    set leaf [dict get $leaves $name]
+    $iterm disconnect
+    $iterm connect [lindex $leaf 0]
+    dict set leaves $name [lreplace $leaf 5 5 [expr {[lindex $leaf 5] + 1}]]
+    incr joined
+  }
+  set far_registers $rest
+
+  # New buffers of the same kind as the old leaf, amid the registers that they take, for
+  # registers within twice the reach of the first one of a group. Each is driven from the net
+  # that drives the leaf of its domain nearest to it, of those within LEAF_SKEW of the old one.
   set added {}
   set moved 0
-  foreach leaf $leaves {
-    lassign $leaf inst far
-    set input_net [[buffer_input $inst] getNet]
-    while {[llength $far]} {
-      lassign [lindex $far 0] first first_x first_y
-      set group {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry iterm sink_x sink_y
-        if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= 2 * $reach} {
-          lappend group $entry
-        } else {
-          lappend rest $entry
-        }
+  while {[llength $far_registers]} {
+    lassign [lindex $far_registers 0] old first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far_registers {
+      lassign $entry entry_old iterm x y
+      if {$entry_old eq $old && abs($x - $first_x) + abs($y - $first_y) <= 2 * $reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
       }
-      set far $rest
-      lassign [centre [lmap entry $group {list {} [lindex $entry 1] [lindex $entry 2]}]] x y
-      set name clkleaf_regroup_[llength $added]
-      set buffer [place_buffer $name [[$inst getMaster] getName] $x $y]
-      [buffer_input $buffer] connect $input_net
-      set net [buffer_output $buffer $name]
-      foreach entry $group {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $net
-        incr moved
-      }
-      lappend added $buffer
+    }
+    set far_registers $rest
+    lassign [centre [lmap entry $group {list {} [lindex $entry 2] [lindex $entry 3]}]] x y
+    lassign [dict get $leaves $old] net domain leaf_x leaf_y arrival
+    set feeder [nearest_leaf $leaves $domain $arrival $x $y [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] 1000000]
+    if {$feeder eq ""} {
+      set feeder $old
+    }
+    set inst [$block findInst $old]
+    set input_net [[buffer_input [$block findInst $feeder]] getNet]
+    set name clkleaf_regroup_[llength $added]
+    set buffer [place_buffer $name [[$inst getMaster] getName] $x $y]
+    [buffer_input $buffer] connect $input_net
+    set output [buffer_output $buffer $name]
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    lappend added $buffer
+  }
+  puts "Clock leaves: $joined registers more than $::env(LEAF_REACH) um from their leaf buffer joined\
+    a leaf of their domain nearby, $moved moved to [llength $added] new ones"
+  return $added
+}
+
+# Cells of the clock networks: every buffer, inverter and clock gate that carries a clock from
+# its port, behind gates too, and the registers that the networks reach
+proc clock_network_cells {} {
+  set cells {}
+  set registers {}
+  set nets {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm [get_name $clock]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
     }
   }
-  puts "Clock leaves: $moved registers more than $::env(LEAF_REACH) um from their leaf buffer\
-    moved to [llength $added] new ones"
-  return $added
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_macro $inst]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[is_clock_gate $inst] || [regexp {^(BUF|INV|CKINV)} $master]} {
+          lappend cells $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          lappend registers $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  list [lsort -unique $cells] [lsort -unique $registers]
+}
+
+# Placement status of the clock network's cells, and of its registers if asked: FIRM keeps them
+# where the tree stage put them through the repairs, which move cells that are merely PLACED
+proc hold_clock_network {status with_registers} {
+  lassign [clock_network_cells] cells registers
+  set count 0
+  foreach inst [expr {$with_registers ? [concat $cells $registers] : $cells}] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "Clock network: $count cells set $status ([llength $cells] tree cells,\
+    [llength $registers] registers[expr {$with_registers ? {} : { left free}}])"
+}
+
+# Clock drivers of the local trees sized up, one size a round, where a pin on their net sees an
+# edge slower than CLOCK_DRIVER_SLEW on the current estimates. The tree builder sizes on
+# placement estimates, which read long clock wires at about half the resistance that the
+# extraction finds (run pnr5_f), so a level driver whose net runs along a staging channel had
+# 104 ps of slew at SS on the final layout (run pnr6_e). Trunk cells are left as they are. A cell
+# that grows is no longer held, since held cells that grew overlapped, which legalization could
+# not mend (run pnr6_h).
+proc size_clock_drivers {estimate} {
+  set sizes $::env(CTS_BUFFERS)
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 0} {$round < 2} {incr round} {
+    set changes 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {[$inst isDoNotTouch] || $index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [pin_slew [sta_pin $iterm]])}]
+        }
+      }
+      if {$worst > $::env(CLOCK_DRIVER_SLEW)} {
+        $inst swapMaster [find_master [lindex $sizes [expr {$index + 1}]]]
+        # A held cell that grew may overlap a neighbour, so legalization may move it
+        $inst setPlacementStatus PLACED
+        incr changes
+      }
+    }
+    incr total $changes
+    if {$changes == 0} {
+      break
+    }
+    {*}$estimate
+  }
+  puts "Clock drivers: $total changes of size for slew over $::env(CLOCK_DRIVER_SLEW) ps"
 }

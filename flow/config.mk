@@ -75,9 +75,16 @@ include $(LAYOUT_DIR)/clock_tree.mk
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/post_detail_route.tcl
+
+# Inputs whose loads lie farther than this from their pin get a buffer at the pin after the
+# repairs on the global routes (um; flow/port_buffers.tcl). At 60 um, 245 inputs took one and
+# the total setup slack on the global routes went from -0.39 to -3.62 ns (run pnr6_d); at 90 um
+# the 66 verify response bits at the ends of the east edge do, for -0.48 ns (run pnr6_e).
+export PORT_WIRE_REACH = 90
+export PORT_BUFFER     = BUFx6f_ASAP7_75t_SL
 
 # A global route that ends with overflow still goes on to detailed routing, where what is left
 # shows as router violations, which the stage check fails on.

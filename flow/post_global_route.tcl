@@ -1,12 +1,23 @@
 # After the repairs on the global routes: the clock leaves follow the registers that the repair
 # moved (regroup_far_registers in clock_trunks.tcl), then timing by corner
 source $::env(LAYOUT_DIR)/clock_trunks.tcl
+source $::env(LAYOUT_DIR)/clock_figures.tcl
 global_route -start_incremental
 set leaf_buffers [regroup_far_registers]
+source $::env(LAYOUT_DIR)/port_buffers.tcl
+buffer_far_inputs
 global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+estimate_parasitics -global_routing
+
+# Clock drivers sized up where the new leaves and the long nets of the trees left slow edges
+global_route -start_incremental
+size_clock_drivers {estimate_parasitics -global_routing}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sizes.rpt
 estimate_parasitics -global_routing
 
 # The new leaves move clock arrivals by a few ps, which left hold 4.8 ps short at FF (run
@@ -22,3 +33,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 source $::env(LAYOUT_DIR)/corner_slack.tcl
+
+# The clock network may move again from here on
+hold_clock_network PLACED 1

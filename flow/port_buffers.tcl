@@ -1,0 +1,42 @@
+# Buffers at far input ports
+# An input port is driven from outside by the constraints' driving cell, which then drives the
+# whole wire to the port's loads. The verify response bits come in along the east edge, up to
+# 85 um from the registers that take them, and a wire of 108 um left 103 ps of slew at the port
+# at SS in sign-off against the 90 ps limit (run pnr5_f), where the repair on the global routes
+# had taken out the buffers that placement put on the ports. Each input whose loads lie more than
+# PORT_WIRE_REACH from its pin now gets a buffer at the pin, which drives the wire.
+proc buffer_far_inputs {} {
+  set block [ord::get_db_block]
+  set reach [to_dbu $::env(PORT_WIRE_REACH)]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [box_centre [$bterm getBBox]] x y
+    set far 0
+    foreach iterm $loads {
+      lassign [box_centre [[$iterm getInst] getBBox]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    lassign [free_point $x $y] x y
+    insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $::env(PORT_BUFFER) \
+      -location [list [to_um $x] [to_um $y]] -buffer_name port_buffer -net_name port_buffer
+    lappend names [$bterm getName]
+  }
+  puts "Port buffers: [llength $names] inputs with loads more than $::env(PORT_WIRE_REACH) um from their pin"
+  if {[llength $names]} {
+    puts "Port buffers on: [join $names { }]"
+  }
+}
