@@ -19,8 +19,13 @@ export NET_LAYERS_TCL := $(CURDIR)/tools/hooks/net_layers.tcl
 # The ECO stage's repair of the routed layout, with the router's own command
 export ROUTED_REPAIR_TCL := $(CURDIR)/tools/hooks/routed_repair.tcl
 
-# The router's tree builder spends skew on setup unless it is bounded (ps)
-export CTS_EXTRA_ARGS := -max_skew 40
+# Estimates on the global routes that foretell the extraction (flow/pre_global_route.tcl)
+export ESTIMATE_RULES_TCL := $(CURDIR)/tools/hooks/estimate_rules.tcl
+
+# The router's tree builder spends skew on setup unless it is bounded (ps), and with no bound
+# on the wire between two of its cells (um) its level nets ran up to 180 um, with 158 ps of
+# slew at SS on the final layout (run pnr5_f)
+export CTS_EXTRA_ARGS := -max_skew 40 -distance_between_buffers 80
 
 # Simulation
 SIMULATOR := poppy
