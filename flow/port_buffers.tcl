@@ -2,9 +2,11 @@
 # An input port is driven from outside by the constraints' driving cell, which then drives the
 # whole wire to the port's loads. The verify response bits come in along the east edge, up to
 # 85 um from the registers that take them, and a wire of 108 um left 103 ps of slew at the port
-# at SS in sign-off against the 90 ps limit (run pnr5_f), where the repair on the global routes
-# had taken out the buffers that placement put on the ports. Each input whose loads lie more than
-# PORT_WIRE_REACH from its pin now gets a buffer at the pin, which drives the wire.
+# at SS in sign-off against the 90 ps limit (run pnr5_f); the placement's repair had left a small
+# buffer at the far end of each such wire. Each input whose loads lie more than PORT_WIRE_REACH
+# from its pin now gets a buffer at the nearest free place to the pin, which drives the wire.
+# In front of the table banks that place lies beyond the banks: 83 um from the pin of
+# vr_rsp_data[11] (run pnr6_i).
 proc buffer_far_inputs {} {
   set block [ord::get_db_block]
   set reach [to_dbu $::env(PORT_WIRE_REACH)]
