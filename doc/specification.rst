@@ -900,7 +900,14 @@ south, 16 um at the die centre          clocks, resets, ``scan_en``, ``test_mode
 ======================================  ==================================================  ==========
 
 The 768 east pins come about 0.28 um apart on one pitch, 2 um in from each corner. In front of
-the table rows they leave the edge on M6 over the macros, or on M4 through the east strip.
+the table rows they leave the edge on M6 over the macros, or on M4 through the east strip. The
+verify response registers stand in the middle third, so the bits nearest the corners run up to
+about 100 um from their pin. Sign-off takes every input as driven by ``BUFx4_ASAP7_75t_R``, which
+then drives that whole wire: 103 ps of slew at such a pin against the 90 ps limit. After the
+repair on the global routes each input whose loads lie more than 90 um from its pin gets a
+``BUFx6f_ASAP7_75t_SL`` at the nearest free place in the rows (62 to 66 of the verify response
+bits); in front of the table banks that place lies beyond the banks, 83 um from the pin of
+``vr_rsp_data[11]``, so those bits gain little.
 
 Power grid
 ----------
@@ -959,15 +966,19 @@ Each clock has a trunk of its own from its port, built by the tree stage (``make
 where the registers stand. The registers are halved across the longer side of their spread
 until each half holds about 600, and a tap buffer stands at the centre of each. Above the taps a
 buffer stands halfway between its two children, so both see the same wire, with repeaters
-every 160 um at most; trunk buffers are SLVT BUFx16f. Every port path pays the aged derates
+every 120 um at most; trunk buffers are SLVT BUFx16f. Every port path pays the aged derates
 (late 1.05 x 1.07, early 0.95) on the whole clock path of its reference register, which it
 does not share, so each picosecond of latency costs a port path about 0.17 ps. With LVT
 buffers every 80 um the clk registers ended 441 ps after the port at SS on the placement; with
-these they end 371 ps after it. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
+SLVT buffers every 160 um they ended 371 ps after it, and 387 to 398 ps with the tree builder's
+wires bounded as below. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
 AXI4-Lite registers in the east, and mclk two taps, one in each pass-through strip, from the
 north edge. Each clock gate is a sink of the tap nearest its registers and is sized up to
 ICGx5, and the tree builder then builds the local trees under the taps and behind the gates and
-balances them, from SLVT buffers. Left to choose, it once took RVT buffers throughout and the
+balances them, from SLVT buffers, with at most 80 um of wire between two of its cells: the
+estimates that it sizes by read long clock wires at about half the resistance that extraction
+finds, and unbounded, a level net behind a clock gate ran 180 um with 158 ps of slew at SS on
+the final layout. Left to choose, it once took RVT buffers throughout and the
 clk registers ended 60 ps later at SS, which every port path pays for through the derates on its
 clock paths. Copying a gate to every tap that its registers reach gave a tighter tree, but the
 netlist with the copies could not be proven equal to the RTL, and ICGx1 left 89 ps of slew at
@@ -985,10 +996,16 @@ a port path to within 35.7 ps of its clock's mean arrival (5% of the clk period)
 SRAM branch is in place every such register more than 15 ps from the mean moves to a driver
 of its own gating domain within 40 um whose arrival comes nearest the mean. Timing repair runs
 after the tree, once the constraints are read again with the tree in place, because the port
-delays count from the mean clock arrival. The repair on the global routes moves registers
-along late paths, some of them far from the leaf buffer that the tree gave them, so after it
-each register more than 30 um from its leaf buffer gets a new buffer of the same kind, driven
-from the same net as the old one and placed amid the registers that it takes.
+delays count from the mean clock arrival. The repair on the global routes moves cells along
+late paths; the buffers and gates of the clock trees are held where the tree stage put them
+while it runs, and the registers move. After it, each register more than 30 um from its leaf
+buffer joins the nearest leaf of its own clock domain within 30 um whose arrival is within
+30 ps of its old leaf's, up to 16 registers a leaf, and the rest go to new buffers of the same
+kind, placed amid the registers that they take and driven from the net that drives the leaf of
+their domain nearest to them. Then each driver of the local trees whose net shows an edge
+slower than 45 ps on the global routes is sized up, one size a round, two rounds at most. The
+estimates on the global routes follow the kit's extraction rules where the router gives that,
+so that the repair there sees long wires as the routed layout will have them.
 
 Placed figures
 --------------

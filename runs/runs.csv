@@ -47,7 +47,7 @@ grid_l,2026-12-24,95bd2f9,placement,-1048,-410268,,,,11397,59.5,"make place with
 grid_m,2026-12-24,95bd2f9+,grid rule checks,,,,,0,,,"grid_l's placement: make grid-drc 0 markers over the whole die (60 on tests/cases/pdn_m9_spacing.tcl); make grid-vias all pass (V6 fails at 34 nm with tests/cases/pdn_v6_default_cuts.tcl)"
 routing_a,2026-12-24,3eaaa71+,final (GDS),-654,-720546,-127,35260,68141,14979,64.1,first run to GDS on the stock tree (routing.rst); setup and hold extracted at SS; GR setup -727 ps; FF setup -217 ps and hold -85 ps; 23377 M6 shorts at the staging field east edge; 0 unrouted; flow drop estimate 9.4% VDD at SS
 routing_b,2026-12-24,1d9e0c0,detailed route (stopped),-593,-747399,-28,29838,205505,,,M5 and M7 global-route reduction 0.10 and 0.05; figures at global route after repair; router stopped after 14 min at its third pass with 205505 violations (routing.rst)
-routing_c,2026-12-24,99f95d3+,views,-654,-720546,-127,35260,68141,14979,64.1,committed settings through make views; equal to routing_a in every figure; route stage 38 min on a loaded machine, route to views 46 min
+routing_c,2026-12-24,99f95d3+,views,-654,-720546,-127,35260,68141,14979,64.1,"committed settings through make views; equal to routing_a in every figure; route stage 38 min on a loaded machine, route to views 46 min"
 grid_n,2026-12-24,e39176b,sign-off power and ir,,,,,,,,"first routed layout with only its grid rebuilt by flow/pdn.tcl (straps overlap signal wires), signoff --only power,ir, 29 min: PASS, 253.2 mW, VDD 2.43% (17.0 mV), VSS 2.82% (19.8 mV)"
 final_a,2026-12-24,284f091,final and whole sign-off,-270,-10010,-31,123,0,15537,59.17,integrated RTL with own clock trees and the denser grid on the 342.36 x 228.96 um die; extracted SS setup -270 ps (sign-off -274 ps; worst functional -149 ps); router 0 violations; flow drop 1.58%/1.23%; SLVT 13.65%; record final_layout.rst
 pnr3_c,2026-12-24,0eeb5f2,final and whole sign-off,-76,-799,19,180,0,15399,58.99,scan ports timed on their chain's clock; scan_en buffered; north table row R180/MX; sign-off setup SS -68.8 ps (45 endpoints); record scan_ports.rst
@@ -63,3 +63,14 @@ pnr5_c,2026-12-24,538d422+,global route (stopped),-85,-1104,4,,,,,"pnr5_b with c
 pnr5_d,2026-12-24,ce09afe,detailed route (stopped),-42,-542,-5,,0,,,"pnr5_b with new leaf buffers for 138 far registers (50 buffers); the buffers had no supply pins and the routed stage stopped; hold at FF -4.8 ps on the global routes; record clock_latency.rst"
 pnr5_e,2026-12-24,ca4194f,final,-21,-263,10,,88,15334,58.91,"leaf buffers with supply pins and hold repaired after them with the 10 ps margin (3398 buffers); detailed routing left 88 violations that the ECO's routing cleared; 8 threads to the clock tree, 14 from global route; its sign-off run was stopped after 8 minutes for pnr5_f; record clock_latency.rst"
 pnr5_f,2026-12-24,dc9fc85,final and whole sign-off,-13,-37,1,,0,15335,58.92,"hold after the new leaves repaired to 0 ps alone; detailed routing clean; 6 threads from global route on the clock tree of pnr5_d; record clock_latency.rst"
+pnr6_a,2026-12-25,19df71d+,final,-30,-1037,10,,0,,,"clock tree buffers and gates held (FIRM) through the repairs on the global routes, tree builder wires at most 80 um, trunk repeaters every 120 um; clk mean 397.8 ps at the tree stage; clock-path slew 142 pins over 60 ps, worst 111.4 ps; record clock_slew.rst"
+pnr6_b,2026-12-25,19df71d+,global route,-72,-1157,2,,,,,"pnr6_a with the registers held too: the repair on the global routes ended at -58.3 ps against -40.3 ps; record clock_slew.rst"
+pnr6_c,2026-12-25,19df71d+,global route,-45,-386,5,,,,,"far registers join a leaf of their domain within 30 um and 10 ps (34 of 133 joined); record clock_slew.rst"
+pnr6_d,2026-12-25,19df71d+,detailed route,-48,-3622,5,,0,,,"pnr6_c with new leaves fed from the nearest leaf's driver and a buffer at every input whose loads lie over 60 um away (245 inputs): total slack on the global routes -3.62 ns; figures at global route; record clock_slew.rst"
+pnr6_x,2026-12-25,19df71d+,global route (stopped),-209,-6015,0,,,,,"trial without the tree builder's wire bound: the repair on the global routes ended at -109.4 ps; stopped; record clock_slew.rst"
+pnr6_e,2026-12-25,19df71d+,final,-20,-486,10,,0,,,"pnr6_d with input buffers at 90 um (66 verify response bits); clock-path slew 118 pins over 60 ps; the ECO's limit rounds were taken back (577 limit pins); record clock_slew.rst"
+pnr6_f,2026-12-25,19df71d+,final,-19,-641,10,,0,,,"joins within 30 ps, 16 a leaf (74 of 133 joined); clock-path slew 78 pins over 60 ps, worst 98.2 ps; 553 data pins over 90 ps; record clock_slew.rst"
+pnr6_g,2026-12-25,19df71d+,final,-33,-133,3,,0,,,"pnr6_f with estimates on the global routes from the extraction rules: routed -22.1 ps TNS -0.22 ns with 234 limit pins before the ECO; clock-path slew 84 pins over 60 ps; record clock_slew.rst"
+pnr6_h,2026-12-25,19df71d+,final,-10,-22,1,234,0,15547,59.19,"pnr6_g with clock drivers sized up for edges over 45 ps (50 drivers): clock-path slew 2 pins over 60 ps (61.2 ps); 173 data pins over 90 ps; record clock_slew.rst"
+pnr6_j,2026-12-25,19df71d+,global route (stopped),-419,-13535,1,,,,,"pnr6_h with the slew limits repaired once more with a 10% margin after the hold repair: 1701 buffers and -418.6 ps on the global routes; dropped; record clock_slew.rst"
+pnr6_i,2026-12-25,deb9160,final and whole sign-off,-10,-22,1,234,0,15547,59.19,"pnr6_h from a clean build of the commit, 8 threads: the same placement as pnr5_f and the same routed figures as pnr6_h; record clock_slew.rst"
