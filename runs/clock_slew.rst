@@ -182,4 +182,6 @@ passed, slack and electrical open on listed items.
 Against pnr5_f: setup at SS -14.8 to -12.1 ps and 51 to 8 endpoints (TNS -0.23 to -0.03 ns);
 hold at FF +7.0 to +2.9 ps; the clock-pin slew at TT 73.1 to 35.9 ps; data-limit pins at SS 62
 to 134, none of them in a clock tree now (20 in pnr5_f); power 216.4 to 216.7 mW; static drop
-1.57/1.84% to 1.58/1.85%. The pending row of the clocks check is removed.
+1.57/1.84% to 1.58/1.85%. The pending row of the clocks check is removed, and
+``signoff run signoff/dedup_engine.toml -j 8 --only clocks --out build/signoff_clocks`` on the
+same layout then reads ``PASS  clocks  22 of 22 items passed`` (92 minutes).

@@ -20,9 +20,10 @@ banks in two rows on the east side, the north row turned upside down.
 **Status: not signed off.** Run pnr6_i (commit `deb9160`) went from synthesis to GDS and through
 the whole sign-off run: SIGNOFF FAIL (not signed off) in 85 minutes, with 25 checks passed, slack
 and electrical open on listed items, and clocks failed only because its listed item had nothing
-left to fail (every clock pin passes), so that row is now gone from signoff/pending. Setup at SS
+left to fail (every clock pin passes); with that row gone from signoff/pending, the clocks check
+alone on the same layout passes. Setup at SS
 misses by 12.1 ps on 8 endpoints (TNS -0.03 ns), against 14.8 ps on 51 in run pnr5_f: the two
-snoop kill registers from `sn_addr` (-12.1 ps) and three port registers by under 2 ps. Hold
+snoop kill registers from `sn_addr` (-12.1 ps) and six port registers by under 2 ps. Hold
 passes at every corner, with +2.9 ps at FF. The clock trees now stay where the tree stage put
 them through the repair on the global routes, registers that the repair moves join nearby leaves
 of their own domain, clock drivers are sized for the edges they deliver, and the estimates on
@@ -77,7 +78,7 @@ passed, in 85 minutes.
 | lock, size, design, placement, structure, grid, crossings, equiv, bench, lvs, macros, parasitics, corners, power, coverage, ir, rtl, gatesim, routing, drc, mutants, exceptions, constrained, sdc, goals | pass |
 | slack | open (listed): setup -12.1 ps at SS, 8 of 35,983 endpoints, TNS -0.03 ns; setup at TT (+83.4 ps) and FF (+123.1 ps), hold at SS (+12.4 ps), TT (+5.6 ps) and FF (+2.9 ps), output setup and hold pass |
 | electrical | open (listed): 134 pins over 90 ps at SS, 43 at TT, 34 at FF, in both modes |
-| clocks | fail: every item passes (clock-pin slew at TT at most 35.9 ps, 0 of 15,867 pins over; the port registers' window at every corner), and the pending row for the clock-pin slew had nothing left to fail; the row is removed. `signoff run --only clocks` on the same layout with the row removed: see runs/clock_slew.rst |
+| clocks | fail: every item passes (clock-pin slew at TT at most 35.9 ps, 0 of 15,867 pins over; the port registers' window at every corner), and the pending row for the clock-pin slew had nothing left to fail; the row is removed, and `signoff run --only clocks` on the same layout then passes, 22 of 22 items (92 minutes) |
 | antenna, frozen, rebuilt, levels, faults, record | N/A |
 
 Power is 216.7 mW at TT on the workload run. Static IR drop is 1.58% on VDD and 1.85% on VSS.
