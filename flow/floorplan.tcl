@@ -538,7 +538,18 @@ foreach channel {0 1} cells [one_channel $reads] {
     }
   }
 }
-set write_registers [one_channel $writes]
+# Only the write copies themselves: the gates behind them serve one slot each and stand free.
+# Fenced with their registers in the north strip, the last inverter before each pin of slot 5
+# stood there too, so that its bit went down the channel, back up to the strip and down again,
+# with 148 um of wire from that inverter and 216 ps of slew at SS (run pnr6_i).
+set write_registers [list {} {}]
+foreach channel {0 1} cells [one_channel $writes] {
+  foreach inst $cells {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lset write_registers $channel [concat [lindex $write_registers $channel] [list $inst]]
+    }
+  }
+}
 foreach channel {0 1} cells [one_channel $controls] {
   lset channel_cells $channel [concat [lindex $channel_cells $channel] $cells]
 }
