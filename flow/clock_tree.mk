@@ -30,7 +30,7 @@ export CLOCK_TRUNK_LAYERS      = M6-M7
 
 # SRAM branch (ps, um)
 export SRAM_CLOCK_LEAD         = 50
-export SRAM_TAP_BUFFER         = BUFx8_ASAP7_75t_L
+export SRAM_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
 export SRAM_BRANCH_DELAY       = 45
 export SRAM_NEIGHBOURS         = 64
@@ -44,6 +44,14 @@ export SRAM_WIDE_WIRE          = 6
 export PORT_CLOCK_WINDOW       = 15
 export PORT_CLOCK_REACH        = 40
 export CLOCK_SLEW_LIMIT        = 60
+
+# On the global routes a port register moves again once it stands farther than this from the
+# mean (ps), which leaves room within sign-off's window for what routing adds
+export PORT_CLOCK_DRIFT        = 22
+
+# Registers whose input path cannot wait, and the buffer that delays their clock (clock_trunks.tcl)
+export PORT_CLOCK_LATE         = u_translation.snoop_kill*
+export PORT_DELAY_BUFFER       = BUFx4_ASAP7_75t_SL
 
 # Clock leaves after the repair on the global routes: the farthest a register may stand from
 # its leaf buffer before it gets a new one (um)

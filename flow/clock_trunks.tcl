@@ -687,7 +687,8 @@ proc delay_clock {clock reference} {
 # PORT_CLOCK_WINDOW from the mean moves to the driver of its clock gating domain nearby whose
 # arrival comes nearest to the mean; a move that does not bring it nearer is taken back.
 
-# Clock pins of the registers that start or end a path at a port of the clock, scan ports aside
+# Clock pins of the registers that start or end a path at a port of the clock, scan ports
+# aside, each with the sides it serves (input, output or both)
 proc port_register_pins {clock} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -702,15 +703,18 @@ proc port_register_pins {clock} {
     }
   }
   set found [dict create]
+  set sides [dict create]
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     set inst [$pin instance]
     foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
       dict set found [get_full_name $clock_pin] $clock_pin
+      dict set sides [get_full_name $clock_pin] input 1
     }
   }
   foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     if {[get_property $pin is_register_clock]} {
       dict set found [get_full_name $pin] $pin
+      dict set sides [get_full_name $pin] output 1
     }
   }
   set pins {}
@@ -718,7 +722,8 @@ proc port_register_pins {clock} {
   dict for {name pin} $found {
     if {[lsearch -exact [get_property $pin clocks] $clock_object] >= 0 &&
         ![is_macro [db_inst [$pin instance]]]} {
-      lappend pins $pin
+      set side [dict keys [dict get $sides $name]]
+      lappend pins [list $pin [expr {[llength $side] == 1 ? $side : "both"}]]
     }
   }
   return $pins
@@ -746,10 +751,18 @@ proc gating_domain {net} {
   }
 }
 
-proc even_port_registers {clock} {
+# On the global routes (lean 1) a register moves only once it stands more than the trigger from
+# the mean, and within the window it takes the driver that suits its side: the latest for a
+# register that only takes inputs, the earliest for one that only drives outputs. Moved to the
+# nearest arrival to the mean there, the tu_remap_frame registers went from 37 ps ahead of it
+# to 12 ps after it, and their outputs missed by up to 42.9 ps (run pnr7_d).
+proc even_port_registers {clock {estimate {estimate_parasitics -placement}} {trigger ""} {lean 0}} {
   set window $::env(PORT_CLOCK_WINDOW)
+  if {$trigger eq ""} {
+    set trigger $window
+  }
   set reach [to_dbu $::env(PORT_CLOCK_REACH)]
-  estimate_parasitics -placement
+  {*}$estimate
   set mean [mean_register_arrival $clock]
   # Drivers of local trees (trunk cells aside) with their domain, place, arrival and slew
   set drivers {}
@@ -763,9 +776,10 @@ proc even_port_registers {clock} {
     lappend drivers [list $out [gating_domain [$out getNet]] $x $y [late_arrival $pin] [pin_slew $pin]]
   }
   set moves {}
-  foreach pin [port_register_pins $clock] {
+  foreach entry [port_register_pins $clock] {
+    lassign $entry pin side
     set arrival [late_arrival $pin]
-    if {abs($arrival - $mean) <= $window} {
+    if {abs($arrival - $mean) <= $trigger} {
       continue
     }
     set inst [db_inst [$pin instance]]
@@ -783,18 +797,27 @@ proc even_port_registers {clock} {
           [$out getNet] eq $net} {
         continue
       }
-      set miss [expr {abs($driver_arrival + min($behind, 10.0) - $mean)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $out]
+      set offset [expr {$driver_arrival + min($behind, 10.0) - $mean}]
+      set miss [expr {abs($offset)}]
+      set rank $miss
+      if {$lean && $miss <= $window} {
+        switch $side {
+          input {set rank [expr {-$offset - 1000.0}]}
+          output {set rank [expr {$offset - 1000.0}]}
+          default {set rank [expr {$miss - 1000.0}]}
+        }
+      }
+      if {$best eq "" || $rank < [lindex $best 0]} {
+        set best [list $rank $out $miss]
       }
     }
-    if {$best ne "" && [lindex $best 0] < abs($arrival - $mean)} {
+    if {$best ne "" && [lindex $best 2] < abs($arrival - $mean)} {
       lappend moves [list $iterm $net $pin $arrival]
       $iterm disconnect
       $iterm connect [[lindex $best 1] getNet]
     }
   }
-  estimate_parasitics -placement
+  {*}$estimate
   set kept 0
   foreach move $moves {
     lassign $move iterm net pin before
@@ -809,10 +832,57 @@ proc even_port_registers {clock} {
     }
   }
   if {$kept < [llength $moves]} {
-    estimate_parasitics -placement
+    {*}$estimate
   }
   puts [format "Clock %s: %d of %d moves of port registers kept, mean %.1f ps" $clock $kept \
     [llength $moves] $mean]
+}
+
+# Late port registers
+# The snoop kill registers take the compare of sn_addr against every merge slot and the crossing
+# of the field in one cycle, while their outputs have time to spare, so they wait for the clock
+# a little: each such register that ends ahead of the mean gets a buffer ahead of its clock
+# pin, one at a time and measured, until it does not. In sign-off its input path missed by
+# 12.1 ps with the register 20 ps ahead of the mean, and tu_remap_valid behind it met by 79 ps
+# (run pnr6_i). Delayed up to 15 ps after the mean, a register that stood 2 ps after it went to
+# 32 ps (run pnr7_b).
+proc delay_late_port_registers {clock} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  set groups [dict create]
+  foreach pattern $::env(PORT_CLOCK_LATE) {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "is_register_clock == 1"] {
+      if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
+        continue
+      }
+      set iterm [[db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set master [find_master $::env(PORT_DELAY_BUFFER)]
+  set added {}
+  dict for {net_name iterms} $groups {
+    set registers [lmap iterm [lsort -unique $iterms] {list $iterm {*}[box_centre [[$iterm getInst] getBBox]]}]
+    lassign [free_point {*}[centre $registers]] x y
+    set net [$block findNet $net_name]
+    set arrival [tcl::mathfunc::min {*}[lmap register $registers {late_arrival [sta_pin [lindex $register 0]]}]]
+    set before $arrival
+    for {set count 0} {$count < 3 && $arrival < $mean} {incr count} {
+      set buffer [odb::dbInst_create $block $master port_delay_[llength $added]]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [buffer_input $buffer] connect $net
+      set net [buffer_output $buffer [$buffer getName]]
+      move_pins $registers $net
+      lappend added $buffer
+      estimate_parasitics -placement
+      set arrival [tcl::mathfunc::min {*}[lmap register $registers {late_arrival [sta_pin [lindex $register 0]]}]]
+    }
+    puts [format "Late port registers on %s: %d, %.1f to %.1f ps from the mean" $net_name \
+      [llength $registers] [expr {$before - $mean}] [expr {$arrival - $mean}]]
+  }
+  return $added
 }
 
 # Clock leaves after repair

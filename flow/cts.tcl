@@ -70,6 +70,12 @@ estimate_parasitics -placement
 foreach clock {clk cfg_clk mclk} {
   even_port_registers $clock
 }
+set late_cells [delay_late_port_registers clk]
+if {[llength $late_cells]} {
+  set_dont_touch [lmap inst $late_cells {$inst getName}]
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_figures "tree"
 report_sram_lead clk $sram_pins
 

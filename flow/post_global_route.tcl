@@ -12,6 +12,17 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
 estimate_parasitics -global_routing
 
+# Port registers once more, on the global routes, ahead of the sizing so that the drivers that
+# take them are sized for them. The repair and the new leaves move them: on the routed layout
+# four stood more than 30 ps from the mean, the tu_remap_frame registers 43 ps ahead of it
+# (run pnr7_a). Moved after the sizing, they left 83 clock pins over 60 ps (run pnr7_e).
+global_route -start_incremental
+foreach clock {clk cfg_clk mclk} {
+  even_port_registers $clock {estimate_parasitics -global_routing} $::env(PORT_CLOCK_DRIFT) 1
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_ports.rpt
+estimate_parasitics -global_routing
+
 # Clock drivers sized up where the new leaves and the long nets of the trees left slow edges
 global_route -start_incremental
 size_clock_drivers {estimate_parasitics -global_routing}
