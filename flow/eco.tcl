@@ -29,6 +29,9 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+# Clock drivers sized for their edges on the extracted layout (flow/eco_clocks.tcl)
+source $::env(LAYOUT_DIR)/eco_clocks.tcl
+
 extract_for_corners $::env(RESULTS_DIR)/5_eco_before.spef
 puts "eco: before"
 source $::env(LAYOUT_DIR)/corner_slack.tcl
