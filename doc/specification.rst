@@ -167,8 +167,8 @@ r
 
 A pick that is dropped because its slot met a cause in r-3 or later costs one remap cycle, and
 the slot is left out of the next pick. The port's snoop kill register stands in a fence of its
-own in the strip south of the staging field, 60% of the way across the field, where the two
-segments of the path miss by about the same.
+own in the strip south of the staging field, three quarters of the way across the field, and
+its clock arrives one buffer late (see Clock structure).
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +738,10 @@ The fences are inclusive, and the placer keeps other cells out of them.
   put a second 512-bit spine in each channel and took the channels to 50% density, and the
   trial route went 13,800 tracks over there. Left free, the east channel's write copies went to
   the west band. The east channel's read registers stay free, because fenced along the verify
-  column they pushed the merge coordinator apart.
+  column they pushed the merge coordinator apart. Only the registers are fenced. The gate
+  behind a write copy serves one slot and is placed freely: fenced with the copies, the last
+  inverter before each pin of slot 5 stood in the north strip, and its bit ran down the channel,
+  back up to the strip and down again, with 216 ps of slew at SS.
 * Pass-through. The first stage and the inverters that drive the crossing are fenced into a
   7 um band along the north edge of the field, just outside the halos, and the second stage
   into one along the south edge. The two repeaters of each crossing wire are fenced into the
@@ -971,7 +974,7 @@ every 120 um at most; trunk buffers are SLVT BUFx16f. Every port path pays the a
 does not share, so each picosecond of latency costs a port path about 0.17 ps. With LVT
 buffers every 80 um the clk registers ended 441 ps after the port at SS on the placement; with
 SLVT buffers every 160 um they ended 371 ps after it, and 387 to 398 ps with the tree builder's
-wires bounded as below. clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
+wires bounded as below (431 ps on the placement of run pnr7_a). clk starts at the south centre and has 8 taps, cfg_clk one tap beside the
 AXI4-Lite registers in the east, and mclk two taps, one in each pass-through strip, from the
 north edge. Each clock gate is a sink of the tap nearest its registers and is sized up to
 ICGx5, and the tree builder then builds the local trees under the taps and behind the gates and
@@ -994,7 +997,10 @@ holds no cells, so that wire is six times as wide. cfg_clk, whose tree is short,
 of its root buffer until its registers end with those of clk. Sign-off holds each register on
 a port path to within 35.7 ps of its clock's mean arrival (5% of the clk period), so once the
 SRAM branch is in place every such register more than 15 ps from the mean moves to a driver
-of its own gating domain within 40 um whose arrival comes nearest the mean. Timing repair runs
+of its own gating domain within 40 um whose arrival comes nearest the mean. The two snoop kill
+registers, whose input path holds the compare and the crossing of the field, get a buffer
+ahead of their clock pin while they end ahead of the mean, since their outputs have time in
+hand. Timing repair runs
 after the tree, once the constraints are read again with the tree in place, because the port
 delays count from the mean clock arrival. The repair on the global routes moves cells along
 late paths; the buffers and gates of the clock trees are held where the tree stage put them
@@ -1002,8 +1008,12 @@ while it runs, and the registers move. After it, each register more than 30 um f
 buffer joins the nearest leaf of its own clock domain within 30 um whose arrival is within
 30 ps of its old leaf's, up to 16 registers a leaf, and the rest go to new buffers of the same
 kind, placed amid the registers that they take and driven from the net that drives the leaf of
-their domain nearest to them. Then each driver of the local trees whose net shows an edge
-slower than 45 ps on the global routes is sized up, one size a round, two rounds at most. The
+their domain nearest to them. The repair and the new leaves move port registers too, by 20 to 50 ps on
+the routed layouts, so each one that stands more than 22 ps from the mean then moves again to
+a driver within the 15 ps window, the latest one for a register that only takes inputs and the
+earliest for one that only drives outputs. Then each driver of the local trees whose net shows
+an edge slower than 45 ps on the global routes is sized up, one size a round, two rounds at
+most. The ECO sizes them once more on the extracted layout, where a pin is over 55 ps at SS. The
 estimates on the global routes follow the kit's extraction rules where the router gives that,
 so that the repair there sees long wires as the routed layout will have them.
 

@@ -74,3 +74,13 @@ pnr6_g,2026-12-25,19df71d+,final,-33,-133,3,,0,,,"pnr6_f with estimates on the g
 pnr6_h,2026-12-25,19df71d+,final,-10,-22,1,234,0,15547,59.19,"pnr6_g with clock drivers sized up for edges over 45 ps (50 drivers): clock-path slew 2 pins over 60 ps (61.2 ps); 173 data pins over 90 ps; record clock_slew.rst"
 pnr6_j,2026-12-25,19df71d+,global route (stopped),-419,-13535,1,,,,,"pnr6_h with the slew limits repaired once more with a 10% margin after the hold repair: 1701 buffers and -418.6 ps on the global routes; dropped; record clock_slew.rst"
 pnr6_i,2026-12-25,deb9160,final and whole sign-off,-10,-22,1,234,0,15547,59.19,"pnr6_h from a clean build of the commit, 8 threads: the same placement as pnr5_f and the same routed figures as pnr6_h; record clock_slew.rst"
+pnr7_a,2026-12-25,2705bf9+,final,-17,-357,11,,0,15709,59.2,"write copies fenced alone, the gates behind them free; snoop kill registers delayed to 15 ps after the mean; 9 limit pins after the ECO against 174; 4 port registers over 30 ps from the mean; trial route 12 tracks over in the staging channels; record write_gates.rst"
+pnr7_b,2026-12-25,2705bf9+,detailed route (stopped),-64,-3318,-10,,,,,"pnr7_a with rows and buffers beside the table rows: taps under the strips' blockages failed legalization, with soft blockages the placer put 472 cells there; dropped; record write_gates.rst"
+pnr7_d,2026-12-25,2705bf9+,final,-13,-217,7,,0,15675,59.1,"pnr7_a with the port registers evened again on the global routes, after the driver sizing; tu_remap_frame outputs -42.9 ps before the ECO; 77 limit pins; record write_gates.rst"
+pnr7_e,2026-12-25,2705bf9+,final,-27,-432,3,,0,15786,59.2,"pnr7_d with drivers sized to 40 ps and a BUFx12f first SRAM branch buffer: 96 port registers moved after the sizing, 206 clock pins over 60 ps; record write_gates.rst"
+pnr7_f,2026-12-25,2705bf9+,ECO (stopped),-31,-2449,10,,,,,"pnr7_e with the second evening ahead of the sizing, by side, beyond 22 ps only; stopped; record write_gates.rst"
+pnr7_g,2026-12-25,2705bf9+,final,-25,-800,9,,0,15792,59.2,"pnr7_f with drivers sized to 45 ps: 4 limit pins, port registers within 20.4 ps of the mean, 10 clock pins over 60 ps; record write_gates.rst"
+pnr7_h,2026-12-25,2705bf9+,ECO,-32,-513,6,,0,,,"fences of pnr6_i with the write gates moved after placement (1431 gates): clk registers 415.4 ps on the tree stage, 11 port registers over 30 ps from the mean; record write_gates.rst"
+pnr7_i,2026-12-25,2705bf9+,final,-10,-22,1,,0,,,"routed layout of pnr6_i with the ECO moving 172 far write gates: 169 limit pins; record write_gates.rst"
+pnr7_j,2026-12-25,2705bf9+,clock tree (stopped),,,,,,,,"pnr7_g with trunk repeaters every 100 um: the same tree as pnr7_g; stopped"
+pnr7_k,2026-12-25,df84a98,final,-23,-726,10,,0,15797,59.2,"pnr7_g with the ECO sizing clock drivers on the extracted layout first (one driver): 2 limit pins; landed; record write_gates.rst"
