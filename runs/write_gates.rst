@@ -188,3 +188,33 @@ violation.
 Its one clock pin over 60 ps is the input of ``clkbuf_2_1_0__019980_``, a level buffer behind
 the dispatch payload gate, on a 240 um net from a BUFx24 that cannot grow (72.0 ps at SS,
 67.4 ps at TT, 65.9 ps at FF).
+
+Sign-off of pnr7_k
+------------------
+
+``signoff run signoff/dedup_engine.toml -j 8 --record`` (106 minutes): SIGNOFF OPEN, 26 checks
+passed, slack and electrical open on listed items.
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/SS: 1 pins over; worst u_passthrough.pt_out[454]$_DFF_P_/D
+                      0.09153 ns (at most 0.09)
+   OPEN  slack        fail setup/func/SS: -0.021211 ns (at least 0), vr_req_ready to
+                      u_merge.state[5][1]$_SDFFE_PP0P_/D; 77 of 35983 endpoints miss, by
+                      0.4951 ns in all
+   PASS  clocks       22 of 22 items passed
+                      port_skew/func/SS/clk: 0.02075 ns (at most 0.0357), 0 of 2038 port
+                      registers over
+                      slew/func/TT: 36.589 ps (at most 60); 0 of 15867 pins over
+
+Against pnr6_i: setup at SS -12.1 to -21.2 ps and 8 to 77 endpoints (TNS -0.03 to -0.50 ns),
+of which 28 are break frame registers, 27 verify response registers, 8 merge slot states and 7
+break handle registers; hold at FF +2.9 to +9.4 ps, at SS +12.4 to +26.8 ps; data-limit pins at
+SS 134 to 1, at TT 43 to 0, at FF 34 to 0; the clocks check passes, the port registers within
+20.8 ps of the mean at SS; power 216.7 to 215.5 mW; static drop 1.58/1.85% to 1.58/1.84%.
+
+Own checks on the final layout (``make signoff``'s list, run on its files): routed utilization
+59.24% (pass), SLVT 7.85% of 125,040 instances (pass), clock trunks on M6 and M7 95.3% for clk,
+96.2% cfg_clk, 95.9% mclk (pass), scan shift through all 16 chains (pass), four-state reset
+(pass), the final netlist equal to the RTL (29 s), and clock-path slew FAIL: 6 pins over 60 ps,
+the input of ``clkbuf_2_1_0__019980_`` in each corner and mode.
