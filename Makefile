@@ -302,7 +302,8 @@ FINAL_VARIANT := final
 FINAL_RESULTS = $(PNR_DIR)/results/asap7/$(TOP)/$(FINAL_VARIANT)
 FINAL_LOGS = $(PNR_DIR)/logs/asap7/$(TOP)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(PNR_DIR)/reports/asap7/$(TOP)/$(FINAL_VARIANT)
-ECO_INPUTS := $(PNR_DIR)/route.sha256 flow/eco.tcl flow/eco_clocks.tcl flow/clock_trunks.tcl \
+include flow/eco.mk
+ECO_INPUTS := $(PNR_DIR)/route.sha256 flow/eco.mk flow/eco.tcl flow/eco_clocks.tcl flow/eco_ports.tcl flow/clock_trunks.tcl \
   flow/clock_figures.tcl flow/corner_slack.tcl flow/post_detail_route.tcl tools/tools.mk \
   tools/hooks/routed_repair.tcl
 

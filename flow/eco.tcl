@@ -32,6 +32,11 @@ proc net_pins { net } {
 # Clock drivers sized for their edges on the extracted layout (flow/eco_clocks.tcl)
 source $::env(LAYOUT_DIR)/eco_clocks.tcl
 
+# Port paths that carry hold buffers they no longer need, and data pins over the slew limit
+# (flow/eco_ports.tcl)
+source $::env(LAYOUT_DIR)/eco_ports.tcl
+eco_port_paths
+
 extract_for_corners $::env(RESULTS_DIR)/5_eco_before.spef
 puts "eco: before"
 source $::env(LAYOUT_DIR)/corner_slack.tcl
@@ -114,7 +119,10 @@ if {[llength $repairs] && $routed_repair} {
   global_connect
 }
 
-if {[llength $repairs]} {
+# Port registers that can take their clock later (flow/eco_ports.tcl)
+set delayed [eco_port_clocks]
+
+if {[llength $repairs] || $delayed} {
   extract_for_corners $::env(RESULTS_DIR)/5_eco_after.spef
   puts "eco: after"
   source $::env(LAYOUT_DIR)/corner_slack.tcl

@@ -3,7 +3,13 @@
 # does: on the final layout of run pnr7_g three clock pins stood over 60 ps at SS, two of them
 # behind a driver that had been sized to 45 ps on the global routes. Each driver of a local
 # tree whose net has a pin over 55 ps at SS here grows one size, and every net whose pins moved
-# is routed again before the timing repair. A driver of the largest size stays as it is.
+# is routed again before the timing repair. Behind a driver of the largest size, each buffer
+# whose input stands over that mark gets a repeater of its own master halfway along the wire
+# from the driver: on run pnr7_k a BUFx24 drove 240 um of level net, and the buffer at its far
+# end, 107 um away, read 72 ps at SS. Two other remedies read worse: wide wire on that net 83 ps
+# (run pnr8_a; the router keeps such wires at the least width on these layers), and that buffer
+# moved a third of the way towards the driver 68 ps, with the leaves behind another such buffer
+# moved on mclk at 72 ps (run pnr8_d).
 source $::env(LAYOUT_DIR)/clock_trunks.tcl
 source $::env(LAYOUT_DIR)/clock_figures.tcl
 
@@ -20,17 +26,25 @@ proc slow_clock_drivers {limit} {
     }
     set inst [$driver getInst]
     set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {[$inst isDoNotTouch] || $index < 0 || $index == [llength $sizes] - 1} {
+    if {[$inst isDoNotTouch] || $index < 0} {
       continue
     }
     set worst 0.0
+    set far {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set worst [expr {max($worst, [pin_slew [sta_pin $iterm]])}]
+        set slew [pin_slew [sta_pin $iterm]]
+        set worst [expr {max($worst, $slew)}]
+        set sink [$iterm getInst]
+        if {$slew > $limit && [lsearch -exact $sizes [[$sink getMaster] getName]] >= 0} {
+          lappend far [list $inst [[$sink getMaster] getName] $slew $iterm]
+        }
       }
     }
-    if {$worst > $limit} {
-      lappend found [list $inst [lindex $sizes [expr {$index + 1}]] $worst]
+    if {$worst > $limit && $index < [llength $sizes] - 1} {
+      lappend found [list $inst [lindex $sizes [expr {$index + 1}]] $worst ""]
+    } elseif {$worst > $limit} {
+      lappend found {*}$far
     }
   }
   return $found
@@ -47,8 +61,23 @@ if {[llength $slow_drivers]} {
   }
   remove_fillers
   global_route -start_incremental
+  set repeaters 0
   foreach entry $slow_drivers {
-    lassign $entry inst master worst
+    lassign $entry inst master worst sink
+    if {$sink ne ""} {
+      lassign [box_centre [$inst getBBox]] driver_x driver_y
+      lassign [pin_point $sink] x y
+      set net [$sink getNet]
+      set repeater [place_buffer clock_repeater_$repeaters $master \
+        [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+      incr repeaters
+      [buffer_input $repeater] connect $net
+      $sink disconnect
+      $sink connect [buffer_output $repeater [$repeater getName]]
+      puts [format "eco: clock pin %s/%s (%.1f ps) behind repeater %s of %s" [[$sink getInst] getName] \
+        [[$sink getMTerm] getName] $worst [$repeater getName] [$inst getName]]
+      continue
+    }
     puts [format "eco: clock driver %s to %s (%.1f ps)" [$inst getName] $master $worst]
     $inst swapMaster [find_master $master]
     $inst setPlacementStatus PLACED
