@@ -1013,9 +1013,27 @@ the routed layouts, so each one that stands more than 22 ps from the mean then m
 a driver within the 15 ps window, the latest one for a register that only takes inputs and the
 earliest for one that only drives outputs. Then each driver of the local trees whose net shows
 an edge slower than 45 ps on the global routes is sized up, one size a round, two rounds at
-most. The ECO sizes them once more on the extracted layout, where a pin is over 55 ps at SS. The
+most. The ECO sizes them once more on the extracted layout, where a pin is over 55 ps at SS;
+behind a driver that is already of the largest size, such a pin gets a repeater of its own
+buffer's kind halfway along its wire. The
 estimates on the global routes follow the kit's extraction rules where the router gives that,
 so that the repair there sees long wires as the routed layout will have them.
+
+The ECO then works on the port paths that still miss setup at SS on the extracted layout. Hold
+repair lays buffers in front of port registers while these stand where the tree stage put
+them, and the registers end elsewhere against the mean, so a port path can carry hold buffers
+that its hold no longer needs. Before the router's routed repair, such buffers in the single
+chain in front of a missing end go, those that give most setup at SS for their delay at FF
+first, while the end keeps 10 ps of hold at FF and the wire that their driver then drives
+stays within 40 um; where the hold allows none to go, the slowest become a BUFx2 if the timer
+then reads a gain. A buffer or inverter that drives a data pin over 87 ps at SS takes the
+first faster master, in a faster threshold voltage and then a larger drive, that brings its
+loads under that. After that repair, a port register that still misses and has hold and
+launch slack to spare takes a delay cell in front of its clock pin, the one that gains most
+while both keep 10 ps and its clock stays within 33 ps of the mean at SS with the late derates
+(about 30 ps against sign-off's 35.7 ps). Registers whose input logic leaves them no hold to
+spend, such as the two break kill registers and the slot states behind ``vr_req_ready``, keep
+what they miss.
 
 Placed figures
 --------------

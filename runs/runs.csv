@@ -84,3 +84,10 @@ pnr7_h,2026-12-25,2705bf9+,ECO,-32,-513,6,,0,,,"fences of pnr6_i with the write 
 pnr7_i,2026-12-25,2705bf9+,final,-10,-22,1,,0,,,"routed layout of pnr6_i with the ECO moving 172 far write gates: 169 limit pins; record write_gates.rst"
 pnr7_j,2026-12-25,2705bf9+,clock tree (stopped),,,,,,,,"pnr7_g with trunk repeaters every 100 um: the same tree as pnr7_g; stopped"
 pnr7_k,2026-12-25,df84a98,final,-23,-726,10,,0,15797,59.2,"pnr7_g with the ECO sizing clock drivers on the extracted layout first (one driver): 2 limit pins; landed; record write_gates.rst"
+pnr8_a,2026-12-25,07a7908+,ECO,-25,-183,9,,,,,"routed layout of pnr7_k, ECO taking out hold buffers of port paths (153), late clocks for 19 port registers, faster slew drivers, wide wire on a clock net: 5 limit pins; record port_paths.rst"
+pnr8_b,2026-12-25,07a7908+,ECO,-24,-138,9,,,,,"pnr8_a with only hold buffers on short nets out and the late clocks after the routed repair, repair given more area per gain: 1 limit pin; record port_paths.rst"
+pnr8_c,2026-12-25,07a7908+,ECO,-24,-121,9,,,,,"pnr8_b with the routed repair as before: 18 ends under 0 ps, 1 limit pin; record port_paths.rst"
+pnr8_d,2026-12-25,07a7908+,ECO,-23,-131,9,,,,,"pnr8_c with far clock buffers moved towards their BUFx24 drivers: 9 limit pins (clock); record port_paths.rst"
+pnr8_e,2026-12-25,07a7908+,ECO,-16,-77,9,,,,,"pnr8_c with hold keep 10 ps, clock lead 33 ps, hold buffers tried as BUFx2, clock repeaters behind BUFx24 drivers: 12 ends under 0 ps, no limit pin; record port_paths.rst"
+pnr8_f,2026-12-25,07a7908+,ECO,-15,-78,8,,,,,"pnr8_e without the clock repeaters: 1 limit pin (clock); record port_paths.rst"
+pnr8_g,2026-12-25,037b002,final,-16,-77,9,,0,15586,59.2,"pnr8_e rebuilt by make eco: 12 ends under 0 ps, no limit pin; sign-off -8.5 ps on 7 endpoints, no data pin over 90 ps, clock slew at most 54.5 ps; landed; record port_paths.rst"

@@ -12,83 +12,87 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/placement.png)
 
-The picture is the placement of run pnr7_k (runs/write_gates.rst): the staging field of twelve
-macros in three rows in the middle, with its two pin channels and the rows of pass-through
-repeaters between the macro rows, the verify band east of it, and the table banks in two rows
-on the east side, the north row turned upside down.
+The picture is the placement of run pnr7_k (runs/write_gates.rst), which run pnr8_g keeps: the
+staging field of twelve macros in three rows in the middle, with its two pin channels and the
+rows of pass-through repeaters between the macro rows, the verify band east of it, and the
+table banks in two rows on the east side, the north row turned upside down.
 
-**Status: not signed off.** Run pnr7_k (commit `df84a98`) went from synthesis to GDS and through
-the whole sign-off run: SIGNOFF OPEN (not signed off) in 106 minutes, with 26 checks
-passed and slack and electrical open on listed items only. The write copies of the staging channels are
-now fenced without the gates behind them, which had kept the last inverter before each write
-data pin of the far slots in the north strip: sign-off's data transition limit at SS went from
-134 pins over 90 ps (run pnr6_i, worst 216 ps) to one pin at 91.5 ps, and TT and FF have none.
-The new placement came with a clock tree 30 ps later, and every input-port path pays the aged
-derates on that latency: setup at SS misses by 21.2 ps on 77 endpoints (TNS -0.50 ns), all of
-them input-port paths, against 12.1 ps on 8 in pnr6_i. Hold passes at every corner, with
-+9.4 ps at FF. The project's clock-path slew check finds one buffer input over 60 ps (72.0 ps at
-SS), on a 240 um clock net whose driver is already of the largest size. Every miss stands in
-signoff/pending with its figure.
+**Status: not signed off.** Run pnr8_g (commit `037b002`) takes the routed layout of run pnr7_k
+through a new ECO stage (runs/port_paths.rst) and on to GDS, and went through the whole sign-off
+run: SIGNOFF FAIL (not signed off) in 86 minutes, with 26 checks passed, slack open on listed
+items, and electrical failed only on its own pending row, which no longer had anything under it
+and has since been taken out of signoff/pending. The ECO takes off the port paths the hold
+buffers that their hold no longer needs and gives port registers with hold to spare a later
+clock: setup at SS went from -21.2 ps on 77 endpoints (TNS -0.50 ns, pnr7_k) to -8.5 ps on 7
+(TNS -0.04 ns), all of them input-port paths whose logic leaves no hold to spend, into the two
+break kill registers and the merge slot states behind `vr_req_ready`. The snoop kill's two
+segments across the die (design review finding 8) now meet. No data pin is over the transition
+limit at any corner (one was at 91.5 ps), and the project's clock-path slew check passes (at
+most 54.5 ps at SS, from 72.0 ps) with a repeater behind the one clock driver that could not
+grow. Hold passes at every corner, with +8.5 ps at FF. Every miss stands in signoff/pending with
+its figure.
 
 ## Targets and results
 
-Figures come from run pnr7_k, built from commit `df84a98`: placement on 8 threads, the later
-stages on 7 (runs/write_gates.rst). "Placed" is its placement at SS on the aged view with ideal
-clocks (`make place-timing`), "routed" the extracted layout of the final report, and "sign-off"
-the whole `signoff run` on that layout (runs/signoff.csv). The own checks of `make signoff` were
-run on the files of that run.
+Figures come from run pnr8_g, built from commit `037b002`: the placement of pnr7_k on 8
+threads, its later stages up to detailed routing on 7 (runs/write_gates.rst), and the ECO stage
+of `037b002` on 7 (runs/port_paths.rst). "Placed" is the placement at SS on the aged view with
+ideal clocks (`make place-timing`), "routed" the extracted layout of the ECO and the final
+report, and "sign-off" the whole `signoff run` on that layout (runs/signoff.csv). The own checks
+of `make signoff` were run on the files of that run.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off -21.2 ps, 77 endpoints, TNS -0.50 ns (input-port paths); routed -23.4 ps, TNS -0.73 ns; placed -192 ps | `signoff run`, `make final` | open |
-| Setup at TT and FF, output setup | 0 ps | met; sign-off +68.5 ps at TT, +110.1 ps at FF | `signoff run` | met |
-| Hold at SS, TT and FF, both modes | 0 ps | met; sign-off +26.8 ps at SS, +16.1 ps at TT, +9.4 ps at FF | `signoff run` | met |
-| Snoop kill, pins to kill register | 388 ps | -17.2 ps routed (-16.4 ps the copy); -16.5 ps in sign-off | `make final`, `signoff run` | open |
-| Snoop kill, kill register to `tu_remap_valid` | 303 ps | +55.1 ps routed; `tu_remap_valid` +74.0 ps in sign-off's output setup | `make final`, `signoff run` | met |
-| Maximum transition, data | 90 ps | sign-off 1 pin over at SS in each mode (`u_passthrough.pt_out[454]` D, 91.5 ps); none at TT and FF | `signoff run` | open |
-| Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | 6 pins over, all the input of `clkbuf_2_1_0__019980_` (72.0 ps at SS, 67.4 ps at TT, 65.9 ps at FF); sign-off's register clock pins at TT at most 36.6 ps | own check (`make clock-slew-routed`), `signoff run` | open |
-| Port registers' clock arrival | within 35.7 ps of the mean | every clk, cfg_clk and mclk port register within the window in sign-off (clk at most 20.8 ps from its mean at SS) | `signoff run` | met |
-| Clock trunk on M6 and M7 | at least 85% | clk 95.3%, cfg_clk 96.2%, mclk 95.9% (routed) | `make clock-layers-routed` | met |
+| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off -8.5 ps, 7 endpoints, TNS -0.04 ns (input-port paths); routed -15.9 ps, TNS -0.08 ns; placed -192 ps | `signoff run`, `make eco` | open |
+| Setup at TT and FF, output setup | 0 ps | met; sign-off +67.9 ps at TT, +108.9 ps at FF | `signoff run` | met |
+| Hold at SS, TT and FF, both modes | 0 ps | met; sign-off +25.1 ps at SS, +15.8 ps at TT, +8.5 ps at FF | `signoff run` | met |
+| Snoop kill, pins to kill register | 388 ps | +3.9 ps routed (+3.7 ps the copy); +3.7 and +4.0 ps in sign-off | `make eco`, `signoff run` | met |
+| Snoop kill, kill register to `tu_remap_valid` | 303 ps | +31.0 ps routed; `tu_remap_valid` +74.9 ps in sign-off's output setup | `make eco`, `signoff run` | met |
+| Maximum transition, data | 90 ps | none over at any corner in sign-off (worst 86.1 ps at SS) | `signoff run` | met |
+| Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | none over; at most 54.5 ps at SS, 49.6 ps at TT and FF; sign-off's register clock pins at TT at most 36.6 ps | own check (`make clock-slew-routed`), `signoff run` | met |
+| Port registers' clock arrival | within 35.7 ps of the mean | every clk, cfg_clk and mclk port register within the window in sign-off (clk at most 29.0 ps from its mean at SS, the snoop kill copy) | `signoff run` | met |
+| Clock trunk on M6 and M7 | at least 85% | clk 95.2%, cfg_clk 96.2%, mclk 96.0% (routed) | `make clock-layers-routed` | met |
 | SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 23.0 to 58.0 ps; hold met at the SRAM inputs | build/pnr/clock_tree.rpt | below the plan |
 | Router violations | none | 0, no unrouted net | `make route-check`, `make eco-check` | met |
-| SLVT share | at most 25% | 7.85% of 125,040 instances | `make slvt-share` | met |
+| SLVT share | at most 25% | 7.84% of 125,117 instances | `make slvt-share` | met |
 | Outline | 1.5:1, long side east-west | 342.36 x 228.96 um die, 1.495:1 | `make floorplan-check` | met |
 | Utilization | 62% (routed) | 59.24% routed | `make routed-utilisation` | below, see RTL freeze |
 | Signal layers | M1 to M7 | M7 top in the settings | `make floorplan-check` | met |
 | Static IR drop | 3% per rail | sign-off 1.58% VDD, 1.84% VSS, fed at the bumps | `signoff run` | met |
 | Scan | 16 balanced chains, 100 MHz shift | 16 chains of 991 or 992 flops, every chain shifts on the routed netlist | `make scan-sim-routed` | met |
 | Control outputs known after reset (four states) | no X | none unknown on the routed netlist | `make reset-sim-routed` | met |
-| Equivalence with the RTL | proven | final netlist equal (`make equiv`, 29 s); sign-off's equivalence passes | `make equiv`, `signoff run` | met |
+| Equivalence with the RTL | proven | final netlist equal (`make equiv`, 26 s); sign-off's equivalence passes | `make equiv`, `signoff run` | met |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors listed below | `signoff run` | met |
 | Coverage | 90% lines and branches | check passes | `signoff run` | met |
 | Cycles per page at 50% verify rate | at most 64 | 64 | testbench, test=workload | met |
 | Probe latency | at most 8 cycles | 8 | testbench, test=workload | met |
-| Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 125,020 routed cells | build/synth | NUM_BANKS = 8 |
+| Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 125,097 routed cells | build/synth | NUM_BANKS = 8 |
 
 ### Sign-off run
 
-`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr7_k: SIGNOFF OPEN, 26
-checks passed, in 106 minutes.
+`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr8_g: SIGNOFF FAIL, 26 checks
+passed, in 86 minutes.
 
-| Check | Outcome on pnr7_k |
+| Check | Outcome on pnr8_g |
 |---|---|
 | lock, size, design, placement, structure, grid, crossings, equiv, lvs, bench, parasitics, corners, coverage, power, macros, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks, constrained, sdc, goals | pass |
-| slack | open (listed): setup -21.2 ps at SS, 77 of 35,983 endpoints, TNS -0.50 ns; setup at TT (+68.5 ps) and FF (+110.1 ps), hold at SS (+26.8 ps), TT (+16.1 ps) and FF (+9.4 ps), output setup and hold pass |
-| electrical | open (listed): 1 pin over 90 ps at SS in each mode, 91.5 ps; none at TT and FF |
+| slack | open (listed): setup -8.5 ps at SS, 7 of 35,983 endpoints, TNS -0.04 ns; setup at TT (+67.9 ps) and FF (+108.9 ps), hold at SS (+25.1 ps), TT (+15.8 ps) and FF (+8.5 ps), output setup and hold pass |
+| electrical | fail: every slew and capacitance item passes at every corner and mode (worst 86.1 ps at SS against 90 ps), and the pending row kept from pnr7_k had nothing under it; the row has been removed |
 | frozen, antenna, rebuilt, levels, faults, record | N/A |
 
 Power is 215.5 mW at TT on the workload run. Static IR drop is 1.58% on VDD and 1.84% on
-VSS. DRC found no violation beyond the markers that stock blocks carry (187,455 in 14 rules). The
-whole run on pnr6_i ended SIGNOFF FAIL with 25 checks passed; the run table and
-runs/write_gates.rst give its figures beside these.
+VSS. DRC found no violation beyond the markers that stock blocks carry (187,607 in 14 rules).
+The whole run on pnr7_k ended SIGNOFF OPEN with 26 checks passed, setup at -21.2 ps on 77
+endpoints and one data pin over the transition limit; the run table and runs/port_paths.rst
+give its figures beside these.
 
 ## RTL freeze
 
 The RTL is frozen at commit `b03b46a`, and no RTL change has been made since. An RTL change
-needs a reason from a report, a review or a failing test, written in its commit. Run pnr7_k
-routes 15,583 um2 of standard cells and 214 um2 of taps beside 29,909 um2 of macros, 59.24% of
-the 340.2 x 226.8 um core. At exactly 62% the same area would take a 73,719 um2 core, 332.5 x
-221.7 um (a 334.7 x 223.8 um die). The outline stays at 342.36 x 228.96 um, because the core
+needs a reason from a report, a review or a failing test, written in its commit. Run pnr8_g
+routes 15,586 um2 of standard cells and 214 um2 of taps beside 29,909 um2 of macros, 59.24% of
+the 340.2 x 226.8 um core. At exactly 62% the same area would take a 73,724 um2 core, 332.5 x
+221.7 um (a 334.7 x 223.9 um die). The outline stays at 342.36 x 228.96 um, because the core
 sized for 62% in the plan overflowed the verify band by 26,000 tracks (run routing_a) and the
 extra width went there.
 
@@ -103,25 +107,24 @@ SLVT local trees with bounded wires, an early SRAM branch, cfg_clk balanced to c
 registers held near their clock's mean arrival, routing with repair at both corners on
 estimates from the extraction rules with the clock trees held in place, clock leaves that follow
 the registers the repair moves and sized clock drivers, buffers on far inputs, the ECO stage with
-the router's routed repair and the clock drivers sized on the extracted layout, the final
-report and GDS, the hand-off views, and `make signoff` with the project's own checks. The
-landing checks (`make ci`) route the full design and prove the routed netlist equal to the RTL;
-on a clean checkout of commit `df84a98` with an empty HOME they took 32 minutes and all 13 steps
-passed.
+the router's routed repair, the clock drivers sized and far clock pins repeated on the
+extracted layout, the port paths' surplus hold buffers taken off and late clocks for port
+registers with hold to spare, the final report and GDS, the hand-off views, and `make signoff`
+with the project's own checks. The landing checks (`make ci`) route the full design and prove
+the routed netlist equal to the RTL; on a clean checkout of commit `037b002` with an empty HOME
+they took 28 minutes and all 13 steps passed.
 
-Open, with its figure in signoff/pending: setup at SS on 77 endpoints, input-port paths whose
-delay counts from a reference register that shares no clock path with them, so that the aged
-derates take the whole clock latency (the merge slot states from `vr_req_ready`, the snoop
-kill's crossing of the die, the port's break registers and the verify response registers); the
-transition limit on one pass-through input at SS (91.5 ps); the clock-path slew at the input of
-one level buffer behind the dispatch payload gate (72.0 ps at SS), whose 240 um net hangs on a
-BUFx24; and the overflow in the staging channels at the trial route of the placement, which
-detailed routing clears. Three attempts on the port paths since pnr6_i (port registers evened
-by side on the global routes, a late clock for the snoop kill registers, and the write gates
-moved on pnr6_i's own placement, runs/write_gates.rst) have not closed them, and the placement
-with the spine mended brings a later clock tree. The SRAMs lead the registers around them by
-23 to 58 ps, below the plan's 40 ps at the low end, with hold met at their inputs. The 4-bank
-configuration has not been checked.
+Open, with its figure in signoff/pending: setup at SS on 7 endpoints, by at most 8.5 ps. They
+are input-port paths, whose delay counts from a reference register at the clock's mean that
+shares no clock path with them, so that the aged derates take the whole clock latency, and
+whose logic leaves their registers no hold at FF to spend on a later clock: the compare of
+`tu_break_handle` into the two break kill registers, and the slot update behind `vr_req_ready`
+(four repeaters across 120 um of the field and eight gates) into four merge slot states and the
+request gate. Closing them needs that logic restructured in the RTL so that the port enters it
+last; the RTL is frozen, and no such change has been made. Also open is the overflow in
+the staging channels at the trial route of the placement, which detailed routing clears. The
+SRAMs lead the registers around them by 23 to 58 ps, below the plan's 40 ps at the low end,
+with hold met at their inputs. The 4-bank configuration has not been checked.
 
 Two mutants survive the testbench and have no better test yet. Mutant 95 holds
 `at_last_beat && probe_waiting` at 0 in the ingress ready: a probe waits at most about 12 cycles
