@@ -158,8 +158,9 @@ without moving that logic behind the register, an RTL change that this ECO does 
 Sign-off
 --------
 
-``signoff run signoff/dedup_engine.toml -j 8 --record`` on pnr8_g: SIGNOFF FAIL, 26 checks
-passed, in 86 minutes. Slack is open on 7 of 35,983 endpoints at SS:
+``signoff run signoff/dedup_engine.toml -j 8 --record`` on pnr8_g, with the pending rows of
+commit ``80008fe``: SIGNOFF OPEN, 27 checks passed, in 78 minutes. Slack is open on 7 of 35,983
+endpoints at SS:
 
 .. code-block:: text
 
@@ -174,8 +175,9 @@ passed, in 86 minutes. Slack is open on 7 of 35,983 endpoints at SS:
 Setup at TT is +67.9 ps and at FF +108.9 ps; hold is +25.1 ps at SS, +15.8 ps at TT and +8.5 ps
 at FF. The snoop kill registers meet by 3.7 and 4.0 ps, and ``tu_remap_valid`` by 74.9 ps. The
 clk port registers stand within 29.0 ps of the mean at SS (the snoop kill copy), against 35.7 ps.
-Electrical failed only on its pending row from pnr7_k: every slew and capacitance item passes
-(worst data slew 86.1 ps at SS), and sign-off asks for a row with nothing under it to go; it was
-taken out of signoff/pending. The project's clock-path slew check passes, at most 54.5 ps at SS
+Electrical passes: no slew or capacitance item is over at any corner (worst data slew 86.1 ps
+at SS). A first whole run, with the pending rows of pnr7_k (commit ``037b002``), gave the same
+figures and ended SIGNOFF FAIL with 26 checks passed, on electrical alone: its pending row had
+nothing left under it, and sign-off asks for such a row to go, so it was taken out. The project's clock-path slew check passes, at most 54.5 ps at SS
 (``clkbuf_leaf_11__019996_`` A), and the far pin behind the BUFx24 that read 72 ps now stands
 behind its repeater.

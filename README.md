@@ -18,10 +18,11 @@ rows of pass-through repeaters between the macro rows, the verify band east of i
 table banks in two rows on the east side, the north row turned upside down.
 
 **Status: not signed off.** Run pnr8_g (commit `037b002`) takes the routed layout of run pnr7_k
-through a new ECO stage (runs/port_paths.rst) and on to GDS, and went through the whole sign-off
-run: SIGNOFF FAIL (not signed off) in 86 minutes, with 26 checks passed, slack open on listed
-items, and electrical failed only on its own pending row, which no longer had anything under it
-and has since been taken out of signoff/pending. The ECO takes off the port paths the hold
+through a new ECO stage (runs/port_paths.rst) and on to GDS. The whole sign-off run on it, with
+the open items of commit `80008fe`, ended SIGNOFF OPEN (not signed off) in 78 minutes: 27 checks
+passed, and slack is open on listed items only. (A first whole run, with the pending rows of
+pnr7_k, ended SIGNOFF FAIL because the electrical row had nothing left under it; the row was
+taken out.) The ECO takes off the port paths the hold
 buffers that their hold no longer needs and gives port registers with hold to spare a later
 clock: setup at SS went from -21.2 ps on 77 endpoints (TNS -0.50 ns, pnr7_k) to -8.5 ps on 7
 (TNS -0.04 ns), all of them input-port paths whose logic leaves no hold to spend, into the two
@@ -70,15 +71,19 @@ of `make signoff` were run on the files of that run.
 
 ### Sign-off run
 
-`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr8_g: SIGNOFF FAIL, 26 checks
-passed, in 86 minutes.
+`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr8_g, commit `80008fe`:
+SIGNOFF OPEN, 27 checks passed, in 78 minutes.
 
 | Check | Outcome on pnr8_g |
 |---|---|
-| lock, size, design, placement, structure, grid, crossings, equiv, lvs, bench, parasitics, corners, coverage, power, macros, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks, constrained, sdc, goals | pass |
+| lock, size, design, placement, structure, grid, crossings, equiv, lvs, bench, parasitics, corners, coverage, power, macros, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks, electrical, constrained, sdc, goals | pass |
 | slack | open (listed): setup -8.5 ps at SS, 7 of 35,983 endpoints, TNS -0.04 ns; setup at TT (+67.9 ps) and FF (+108.9 ps), hold at SS (+25.1 ps), TT (+15.8 ps) and FF (+8.5 ps), output setup and hold pass |
-| electrical | fail: every slew and capacitance item passes at every corner and mode (worst 86.1 ps at SS against 90 ps), and the pending row kept from pnr7_k had nothing under it; the row has been removed |
 | frozen, antenna, rebuilt, levels, faults, record | N/A |
+
+Electrical passes at every corner and mode, with the worst data transition at 86.1 ps at SS
+against 90 ps. The first whole run on pnr8_g (commit `037b002` with the pending rows of pnr7_k)
+gave the same figures and ended SIGNOFF FAIL with 26 checks passed, on electrical's pending row
+alone.
 
 Power is 215.5 mW at TT on the workload run. Static IR drop is 1.58% on VDD and 1.84% on
 VSS. DRC found no violation beyond the markers that stock blocks carry (187,607 in 14 rules).
@@ -111,8 +116,8 @@ the router's routed repair, the clock drivers sized and far clock pins repeated 
 extracted layout, the port paths' surplus hold buffers taken off and late clocks for port
 registers with hold to spare, the final report and GDS, the hand-off views, and `make signoff`
 with the project's own checks. The landing checks (`make ci`) route the full design and prove
-the routed netlist equal to the RTL; on a clean checkout of commit `037b002` with an empty HOME
-they took 28 minutes and all 13 steps passed.
+the routed netlist equal to the RTL; on a clean checkout of commit `80008fe` with an empty HOME
+they took 24 minutes and all 13 steps passed (28 minutes on `037b002`).
 
 Open, with its figure in signoff/pending: setup at SS on 7 endpoints, by at most 8.5 ps. They
 are input-port paths, whose delay counts from a reference register at the clock's mean that
