@@ -23,3 +23,13 @@ export PORT_CLOCK_LEAD   = 33
 export DATA_SLEW_LIMIT   = 90
 export DATA_SLEW_MARGIN  = 3
 
+# The hold at FF that the last steps keep (ps), which no repair follows (flow/eco_ports.tcl)
+export PORT_CLOCK_KEEP   = 3
+
+# How many times the cells of the late path to a port register are sized again
+export PORT_RESIZE_ROUNDS = 6
+
+# A port register's scan input buffer, and how far from the register a leaf of its clock may
+# lie to take it (um)
+export PORT_SCAN_PAD_CELL = BUFx2_ASAP7_75t_R
+export PORT_LEAF_REACH    = 15

@@ -119,7 +119,7 @@ if {[llength $repairs] && $routed_repair} {
   global_connect
 }
 
-# Port registers that can take their clock later (flow/eco_ports.tcl)
+# Port registers that can take their clock later, and the last port paths sized (flow/eco_ports.tcl)
 set delayed [eco_port_clocks]
 
 if {[llength $repairs] || $delayed} {
