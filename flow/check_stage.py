@@ -103,6 +103,9 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--key", default="dedup_engine:slack:setup/func/SS",
                         help="open-item key that a negative setup slack must be listed under")
+    parser.add_argument("--flow-item", metavar="ITEM",
+                        help="the project's own open item under which a negative slack of the flow's timer must be "
+                             "listed, in place of sign-off's items, for stages whose timing sign-off does not read")
     parser.add_argument("--drc", help="detailed router's violation report")
     parser.add_argument("--routed", help="log with the count of nets that the detailed router left unrouted")
     args = parser.parse_args()
@@ -119,7 +122,7 @@ def main():
     wns = worst_slack(report)
     if by_corner:
         for (check, corner), (worst, total) in sorted(by_corner.items()):
-            key = f"{DESIGN}:slack:{check}/func/{CORNERS.get(corner, corner)}"
+            key = args.flow_item or f"{DESIGN}:slack:{check}/func/{CORNERS.get(corner, corner)}"
             line = f"{check} slack at {corner}: worst {worst:g} ps, total {total:g} ps"
             if worst < 0 and not listed(key, keys):
                 faults.append(f"{line}, and {key} is not listed")
@@ -127,10 +130,12 @@ def main():
                 print(line + (f" (listed under {key})" if worst < 0 else ""))
     elif wns is None:
         faults.append(f"{args.report}: no worst slack line")
-    elif wns < 0 and not listed(args.key, keys):
-        faults.append(f"setup slack {wns:g} ps is negative and {args.key} is not listed")
     else:
-        print(f"setup slack {wns:g} ps" + (f" (listed under {args.key})" if wns < 0 else ""))
+        key = args.flow_item or args.key
+        if wns < 0 and not listed(key, keys):
+            faults.append(f"setup slack {wns:g} ps is negative and {key} is not listed")
+        else:
+            print(f"setup slack {wns:g} ps" + (f" (listed under {key})" if wns < 0 else ""))
 
     # Router violations by rule and layer
     if args.drc:

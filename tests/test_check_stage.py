@@ -106,3 +106,19 @@ def test_unused_input_is_no_unconstrained_endpoint(tmp_path):
     assert result.returncode == 1
     assert "unconstrained endpoint axil_wdata[31]" not in result.stdout
     assert "unconstrained endpoint u_merge.state_reg[3]/D" in result.stdout
+
+
+def test_flow_slack_needs_the_flow_item(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("dedup_engine:slack:*  routed misses\n")
+    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--flow-item", "flow_slack")
+    assert result.returncode == 1
+    assert "flow_slack is not listed" in result.stdout
+
+
+def test_flow_slack_listed_passes(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("flow_slack  the flow's timer before and after the ECO\n")
+    for report in ("route_timing_hold.log", "place_timing_negative.rpt"):
+        result = run(CASES / report, "--pending", pending, "--flow-item", "flow_slack")
+        assert result.returncode == 0
