@@ -1028,12 +1028,25 @@ first, while the end keeps 10 ps of hold at FF and the wire that their driver th
 stays within 40 um; where the hold allows none to go, the slowest become a BUFx2 if the timer
 then reads a gain. A buffer or inverter that drives a data pin over 87 ps at SS takes the
 first faster master, in a faster threshold voltage and then a larger drive, that brings its
-loads under that. After that repair, a port register that still misses and has hold and
-launch slack to spare takes a delay cell in front of its clock pin, the one that gains most
-while both keep 10 ps and its clock stays within 33 ps of the mean at SS with the late derates
-(about 30 ps against sign-off's 35.7 ps). Registers whose input logic leaves them no hold to
-spend, such as the two break kill registers and the slot states behind ``vr_req_ready``, keep
-what they miss.
+loads under that.
+
+After that repair we read the SDC again on the extracted layout, so that the port budgets
+count from this layout's mean clock arrival as sign-off counts them, and the last steps keep
+3 ps of hold at FF over the 10 ps hold uncertainty, since no repair follows them. Surplus hold
+buffers in front of port ends that still miss go against that margin. A port register that
+still misses and has hold and launch slack to spare then takes a later clock, the choice that
+gains most while its clock stays within 33 ps of the mean at SS with the late derates (about
+30 ps against sign-off's 35.7 ps): a delay cell in front of its clock pin, or a nearby leaf of
+the same clock gate that arrives later. Where its scan input would limit the hold first, that
+input takes a BUFx2, since it carries nothing in the functional mode and shifts at 10 ns. The
+launch slack leaves out paths to output ports, which the router's timer counts from the early
+clock arrival at the reference register and sign-off from the late one, some 70 ps later. A
+clock gate that misses setup at its enable takes the SLVT cell of its size, as the request
+gate of the merge coordinator does. Last, the cells of the ten worst paths into each port
+register with less than 3 ps are sized again, path by path, while the register keeps its hold
+and no other end within 3 ps loses more than 0.5 ps. This is what closes the 12-bit break
+compare into the two break kill registers, whose six slowest inputs end within 3 ps of each
+other (runs/port_closure.rst).
 
 Placed figures
 --------------

@@ -154,6 +154,9 @@ later clock: the compare of ``tu_break_handle`` against the remap handle into th
 kill registers, and the slot update behind ``vr_req_ready``, which reaches the slot states
 through four repeaters across 120 um of the field and eight gates. Neither can be mended
 without moving that logic behind the register, an RTL change that this ECO does not make.
+That reading was wrong in part: the hold that stopped the slot states was their scan input's,
+and the compare could still be sized. The last ECO steps of run pnr9_d closed all seven ends
+without an RTL change (runs/port_closure.rst).
 
 Sign-off
 --------

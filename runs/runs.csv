@@ -91,3 +91,7 @@ pnr8_d,2026-12-25,07a7908+,ECO,-23,-131,9,,,,,"pnr8_c with far clock buffers mov
 pnr8_e,2026-12-25,07a7908+,ECO,-16,-77,9,,,,,"pnr8_c with hold keep 10 ps, clock lead 33 ps, hold buffers tried as BUFx2, clock repeaters behind BUFx24 drivers: 12 ends under 0 ps, no limit pin; record port_paths.rst"
 pnr8_f,2026-12-25,07a7908+,ECO,-15,-78,8,,,,,"pnr8_e without the clock repeaters: 1 limit pin (clock); record port_paths.rst"
 pnr8_g,2026-12-25,037b002,final,-16,-77,9,,0,15586,59.2,"pnr8_e rebuilt by make eco: 12 ends under 0 ps, no limit pin; sign-off -8.5 ps on 7 endpoints, no data pin over 90 ps, clock slew at most 54.5 ps; landed; record port_paths.rst"
+pnr9_a,2026-12-25,882855a+,ECO,-6,-19,5,,,,,"pnr8_g's routed layout; the last port steps against the routed mean: later leaves, scan input buffers, SLVT request gate, sizing on each end's worst path; 1 input-port end under 0 ps; record port_closure.rst"
+pnr9_b,2026-12-25,882855a+,ECO,-6,-16,5,,,,,"pnr9_a with sizing on ends under 3 ps, six rounds; remap_port_kill -0.5 ps in the ECO; record port_closure.rst"
+pnr9_c,2026-12-25,882855a+,ECO,-4,-12,5,,,,,"pnr9_b with sizing on the ten worst paths of each end: no input-port end under 0 ps, nine output and register ends under 0 ps in the flow's timer; record port_closure.rst"
+pnr9_d,2026-12-25,f76215d,final,-4,-12,5,,0,15587,59.2,"pnr9_c rebuilt by make eco; sign-off on d02eae6: SIGNOFF PASS, 28 passed, setup +0.9 ps at SS, hold +4.1 ps at TT; landed; record port_closure.rst"

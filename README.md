@@ -12,90 +12,80 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/placement.png)
 
-The picture is the placement of run pnr7_k (runs/write_gates.rst), which run pnr8_g keeps: the
+The picture is the placement of run pnr7_k (runs/write_gates.rst), which run pnr9_d keeps: the
 staging field of twelve macros in three rows in the middle, with its two pin channels and the
 rows of pass-through repeaters between the macro rows, the verify band east of it, and the
 table banks in two rows on the east side, the north row turned upside down.
 
-**Status: not signed off.** Run pnr8_g (commit `037b002`) takes the routed layout of run pnr7_k
-through a new ECO stage (runs/port_paths.rst) and on to GDS. The whole sign-off run on it, with
-the open items of commit `80008fe`, ended SIGNOFF OPEN (not signed off) in 78 minutes: 27 checks
-passed, and slack is open on listed items only. (A first whole run, with the pending rows of
-pnr7_k, ended SIGNOFF FAIL because the electrical row had nothing left under it; the row was
-taken out.) The ECO takes off the port paths the hold
-buffers that their hold no longer needs and gives port registers with hold to spare a later
-clock: setup at SS went from -21.2 ps on 77 endpoints (TNS -0.50 ns, pnr7_k) to -8.5 ps on 7
-(TNS -0.04 ns), all of them input-port paths whose logic leaves no hold to spend, into the two
-break kill registers and the merge slot states behind `vr_req_ready`. The snoop kill's two
-segments across the die (design review finding 8) now meet. No data pin is over the transition
-limit at any corner (one was at 91.5 ps), and the project's clock-path slew check passes (at
-most 54.5 ps at SS, from 72.0 ps) with a repeater behind the one clock driver that could not
-grow. Hold passes at every corner, with +8.5 ps at FF. Every miss stands in signoff/pending with
-its figure.
+**Status: signed off.** Run pnr9_d (commit `f76215d`) takes the routed layout of run pnr7_k
+through the ECO stage (runs/port_paths.rst, runs/port_closure.rst) and on to GDS and the
+hand-off views. The whole sign-off run on it, with the open items of commit `d02eae6`, ended
+SIGNOFF PASS in 87 minutes: 28 checks passed, and the other six had nothing to judge. The last
+ECO steps closed the seven input-port paths that run pnr8_g still missed by up to 8.5 ps: they
+time the ports against the routed layout's mean clock arrival as sign-off does, give the port
+registers later clocks where the scan input or a nearby leaf allows, move the request clock
+gate to SLVT and size the cells of the 12-bit break compare. Setup at SS now meets by 0.9 ps and
+hold by 4.1 ps (TT), the tightest margins of the design. The project's own checks pass on the
+same files.
 
 ## Targets and results
 
-Figures come from run pnr8_g, built from commit `037b002`: the placement of pnr7_k on 8
+Figures come from run pnr9_d, built from commit `f76215d`: the placement of pnr7_k on 8
 threads, its later stages up to detailed routing on 7 (runs/write_gates.rst), and the ECO stage
-of `037b002` on 7 (runs/port_paths.rst). "Placed" is the placement at SS on the aged view with
+of `f76215d` on 7 (runs/port_closure.rst). "Placed" is the placement at SS on the aged view with
 ideal clocks (`make place-timing`), "routed" the extracted layout of the ECO and the final
-report, and "sign-off" the whole `signoff run` on that layout (runs/signoff.csv). The own checks
-of `make signoff` were run on the files of that run.
+report in the flow's own timer, and "sign-off" the whole `signoff run` on that layout
+(runs/signoff.csv). The own checks of `make signoff` were run on the files of that run.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off -8.5 ps, 7 endpoints, TNS -0.04 ns (input-port paths); routed -15.9 ps, TNS -0.08 ns; placed -192 ps | `signoff run`, `make eco` | open |
-| Setup at TT and FF, output setup | 0 ps | met; sign-off +67.9 ps at TT, +108.9 ps at FF | `signoff run` | met |
-| Hold at SS, TT and FF, both modes | 0 ps | met; sign-off +25.1 ps at SS, +15.8 ps at TT, +8.5 ps at FF | `signoff run` | met |
-| Snoop kill, pins to kill register | 388 ps | +3.9 ps routed (+3.7 ps the copy); +3.7 and +4.0 ps in sign-off | `make eco`, `signoff run` | met |
-| Snoop kill, kill register to `tu_remap_valid` | 303 ps | +31.0 ps routed; `tu_remap_valid` +74.9 ps in sign-off's output setup | `make eco`, `signoff run` | met |
-| Maximum transition, data | 90 ps | none over at any corner in sign-off (worst 86.1 ps at SS) | `signoff run` | met |
+| clk setup, SS aged, OCV, 7% aging | 714 ps | sign-off +0.9 ps (`u_merge.state[5][0]` from `vr_req_ready`), no endpoint under 0 of 35,983; routed -3.6 ps, TNS -11.5 ps, on seven output ports, which the flow's timer reads some 70 ps worse than sign-off, and two snoop registers (+1.1 and +2.3 ps in sign-off); placed -192 ps | `signoff run`, `make eco` | met |
+| Setup at TT and FF, output setup | 0 ps | met; sign-off +81.9 ps at TT, +120.1 ps at FF, output setup +57.7 ps at SS | `signoff run` | met |
+| Hold at SS, TT and FF, both modes | 0 ps | met; sign-off +6.0 ps at SS, +4.1 ps at TT, +4.7 ps at FF | `signoff run` | met |
+| Snoop kill, pins to kill register | 388 ps | +3.0 ps in sign-off (+3.6 ps the copy); +6.3 and +6.7 ps routed | `signoff run`, `make eco` | met |
+| Snoop kill, kill register to `tu_remap_valid` | 303 ps | `tu_remap_valid` +73.3 ps in sign-off's output setup | `signoff run` | met |
+| Maximum transition, data | 90 ps | none over at any corner in sign-off (worst 86.3 ps at SS) | `signoff run` | met |
 | Clock-path slew, every clock pin, SS, TT, FF, both modes | 60 ps | none over; at most 54.5 ps at SS, 49.6 ps at TT and FF; sign-off's register clock pins at TT at most 36.6 ps | own check (`make clock-slew-routed`), `signoff run` | met |
-| Port registers' clock arrival | within 35.7 ps of the mean | every clk, cfg_clk and mclk port register within the window in sign-off (clk at most 29.0 ps from its mean at SS, the snoop kill copy) | `signoff run` | met |
-| Clock trunk on M6 and M7 | at least 85% | clk 95.2%, cfg_clk 96.2%, mclk 96.0% (routed) | `make clock-layers-routed` | met |
+| Port registers' clock arrival | within 35.7 ps of the mean | every clk, cfg_clk and mclk port register within the window in sign-off (clk at most 28.6 ps from its mean at SS, the snoop kill copy) | `signoff run` | met |
+| Clock trunk on M6 and M7 | at least 85% | clk 95.1%, cfg_clk 96.2%, mclk 96.0% (routed) | `make clock-layers-routed` | met |
 | SRAM clock lead over nearby registers | 40 to 60 ps (plan) | 23.0 to 58.0 ps; hold met at the SRAM inputs | build/pnr/clock_tree.rpt | below the plan |
 | Router violations | none | 0, no unrouted net | `make route-check`, `make eco-check` | met |
-| SLVT share | at most 25% | 7.84% of 125,117 instances | `make slvt-share` | met |
+| SLVT share | at most 25% | 7.84% of 125,122 instances | `make slvt-share` | met |
 | Outline | 1.5:1, long side east-west | 342.36 x 228.96 um die, 1.495:1 | `make floorplan-check` | met |
 | Utilization | 62% (routed) | 59.24% routed | `make routed-utilisation` | below, see RTL freeze |
 | Signal layers | M1 to M7 | M7 top in the settings | `make floorplan-check` | met |
 | Static IR drop | 3% per rail | sign-off 1.58% VDD, 1.84% VSS, fed at the bumps | `signoff run` | met |
 | Scan | 16 balanced chains, 100 MHz shift | 16 chains of 991 or 992 flops, every chain shifts on the routed netlist | `make scan-sim-routed` | met |
 | Control outputs known after reset (four states) | no X | none unknown on the routed netlist | `make reset-sim-routed` | met |
-| Equivalence with the RTL | proven | final netlist equal (`make equiv`, 26 s); sign-off's equivalence passes | `make equiv`, `signoff run` | met |
+| Equivalence with the RTL | proven | final netlist equal (`make equiv`, 25 s); sign-off's equivalence passes | `make equiv`, `signoff run` | met |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors listed below | `signoff run` | met |
 | Coverage | 90% lines and branches | check passes | `signoff run` | met |
 | Cycles per page at 50% verify rate | at most 64 | 64 | testbench, test=workload | met |
 | Probe latency | at most 8 cycles | 8 | testbench, test=workload | met |
-| Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 125,097 routed cells | build/synth | NUM_BANKS = 8 |
+| Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 125,102 routed cells | build/synth | NUM_BANKS = 8 |
 
 ### Sign-off run
 
-`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr8_g, commit `80008fe`:
-SIGNOFF OPEN, 27 checks passed, in 78 minutes.
+`signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr9_d, commit `d02eae6`:
+SIGNOFF PASS, 28 checks passed, in 87 minutes.
 
-| Check | Outcome on pnr8_g |
+| Check | Outcome on pnr9_d |
 |---|---|
-| lock, size, design, placement, structure, grid, crossings, equiv, lvs, bench, parasitics, corners, coverage, power, macros, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks, electrical, constrained, sdc, goals | pass |
-| slack | open (listed): setup -8.5 ps at SS, 7 of 35,983 endpoints, TNS -0.04 ns; setup at TT (+67.9 ps) and FF (+108.9 ps), hold at SS (+25.1 ps), TT (+15.8 ps) and FF (+8.5 ps), output setup and hold pass |
+| lock, placement, size, design, structure, grid, crossings, bench, coverage, macros, lvs, electrical, parasitics, slack, corners, equiv, power, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks, constrained, sdc, goals | pass |
 | frozen, antenna, rebuilt, levels, faults, record | N/A |
 
-Electrical passes at every corner and mode, with the worst data transition at 86.1 ps at SS
-against 90 ps. The first whole run on pnr8_g (commit `037b002` with the pending rows of pnr7_k)
-gave the same figures and ended SIGNOFF FAIL with 26 checks passed, on electrical's pending row
-alone.
-
-Power is 215.5 mW at TT on the workload run. Static IR drop is 1.58% on VDD and 1.84% on
-VSS. DRC found no violation beyond the markers that stock blocks carry (187,607 in 14 rules).
-The whole run on pnr7_k ended SIGNOFF OPEN with 26 checks passed, setup at -21.2 ps on 77
-endpoints and one data pin over the transition limit; the run table and runs/port_paths.rst
-give its figures beside these.
+Slack passes on all 36 items: setup at SS by 0.9 ps, with 4 of 35,983 endpoints under 3 ps, and
+hold at TT by 4.1 ps, both modes. Power is 215.5 mW at TT on the workload run. Static IR drop is
+1.58% on VDD and 1.84% on VSS. DRC found no violation beyond the markers that stock blocks carry
+(187,606). The two whole runs on pnr8_g ended SIGNOFF FAIL (a pending row with nothing left
+under it) and SIGNOFF OPEN (setup -8.5 ps on 7 endpoints, listed); the run table,
+runs/port_paths.rst and runs/port_closure.rst give their figures beside these.
 
 ## RTL freeze
 
 The RTL is frozen at commit `b03b46a`, and no RTL change has been made since. An RTL change
-needs a reason from a report, a review or a failing test, written in its commit. Run pnr8_g
-routes 15,586 um2 of standard cells and 214 um2 of taps beside 29,909 um2 of macros, 59.24% of
+needs a reason from a report, a review or a failing test, written in its commit. Run pnr9_d
+routes 15,587 um2 of standard cells and 214 um2 of taps beside 29,909 um2 of macros, 59.24% of
 the 340.2 x 226.8 um core. At exactly 62% the same area would take a 73,724 um2 core, 332.5 x
 221.7 um (a 334.7 x 223.9 um die). The outline stays at 342.36 x 228.96 um, because the core
 sized for 62% in the plan overflowed the verify band by 26,000 tracks (run routing_a) and the
@@ -113,23 +103,21 @@ registers held near their clock's mean arrival, routing with repair at both corn
 estimates from the extraction rules with the clock trees held in place, clock leaves that follow
 the registers the repair moves and sized clock drivers, buffers on far inputs, the ECO stage with
 the router's routed repair, the clock drivers sized and far clock pins repeated on the
-extracted layout, the port paths' surplus hold buffers taken off and late clocks for port
-registers with hold to spare, the final report and GDS, the hand-off views, and `make signoff`
-with the project's own checks. The landing checks (`make ci`) route the full design and prove
-the routed netlist equal to the RTL; on a clean checkout of commit `80008fe` with an empty HOME
-they took 24 minutes and all 13 steps passed (28 minutes on `037b002`).
+extracted layout, the port paths' surplus hold buffers taken off, later clocks for port
+registers, the last port paths sized against the routed mean, the final report and GDS, the
+hand-off views, and `make signoff` with the project's own checks. The landing checks
+(`make ci`) route the full design and prove the routed netlist equal to the RTL; on a clean
+checkout of commit `d02eae6` with an empty HOME they took 24 minutes and all 13 steps passed.
 
-Open, with its figure in signoff/pending: setup at SS on 7 endpoints, by at most 8.5 ps. They
-are input-port paths, whose delay counts from a reference register at the clock's mean that
-shares no clock path with them, so that the aged derates take the whole clock latency, and
-whose logic leaves their registers no hold at FF to spend on a later clock: the compare of
-`tu_break_handle` into the two break kill registers, and the slot update behind `vr_req_ready`
-(four repeaters across 120 um of the field and eight gates) into four merge slot states and the
-request gate. Closing them needs that logic restructured in the RTL so that the port enters it
-last; the RTL is frozen, and no such change has been made. Also open is the overflow in
-the staging channels at the trial route of the placement, which detailed routing clears. The
-SRAMs lead the registers around them by 23 to 58 ps, below the plan's 40 ps at the low end,
-with hold met at their inputs. The 4-bank configuration has not been checked.
+Open, in signoff/pending as the project's own items, which sign-off does not judge: the overflow
+in the staging channels at the trial route of the placement, which detailed routing clears, and
+`flow_slack`, the flow's own timer at each stage (placed -192 ps with ideal clocks and no
+repair, -51.8 ps at the global route of the routed stage, which the ECO mends, and -3.6 ps after
+the ECO on output ports and two snoop registers that sign-off reads as met). The SRAMs lead the
+registers around them by 23 to 58 ps, below the plan's 40 ps at the low end, with hold met at
+their inputs. The setup margin at SS is thin, 0.9 ps, and the hold margin 4.1 ps at TT, since
+the last ECO steps keep 3 ps of hold at FF where the rest of the flow keeps 10 ps. The 4-bank
+configuration has not been checked.
 
 Two mutants survive the testbench and have no better test yet. Mutant 95 holds
 `at_last_beat && probe_waiting` at 0 in the ingress ready: a probe waits at most about 12 cycles
