@@ -69,7 +69,14 @@ module dedup_engine_tb;
   logic [599:0] pt_out;
   logic [15:0]  scan_out;
 
+  // The netlists have no parameter, so the default build sets none
+`ifdef DDE_NUM_BANKS
+  dedup_engine #(
+    .NUM_BANKS(NUM_BANKS)
+  ) dut (
+`else
   dedup_engine dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_clk        (cfg_clk),
@@ -589,6 +596,7 @@ module dedup_engine_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    $display("bench: %0d banks, test %s, seed %0d", NUM_BANKS, test_name, seed);
     if (!(test_name inside {"workload", "zeropage", "residue", "snoop", "breaks", "abort", "saturate", "resets",
                             "csr", "passthrough", "mixed"})) begin
       scoreboard.fail($sformatf("unknown test %s", test_name));

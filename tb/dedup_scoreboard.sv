@@ -1016,6 +1016,10 @@ module dedup_scoreboard
       fail("write-break accepted while the table is being cleared");
     end
     bank = int'(tu_break_handle[11:9]);
+    if (bank >= NUM_BANKS) begin
+      count(REG_BREAKS_DROPPED);
+      return;
+    end
     last_bank_op[bank] = cycle;
     last_break_cycle[tu_break_handle] = cycle;
     entry = entry_at(tu_break_handle);

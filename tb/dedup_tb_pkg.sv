@@ -3,7 +3,12 @@ package dedup_tb_pkg;
 
   localparam int BEATS = 64;
   localparam int BEAT_BITS = 512;
+  // 4 or 8, the engine's bank count
+`ifdef DDE_NUM_BANKS
+  localparam int NUM_BANKS = `DDE_NUM_BANKS;
+`else
   localparam int NUM_BANKS = 8;
+`endif
   localparam int BUCKETS = 256;
   localparam int WAYS = 2;
   localparam int SLOTS_PER_BANK = 2;
@@ -39,12 +44,14 @@ package dedup_tb_pkg;
   localparam logic [63:0] RESIDUE_ONES = 64'h4A60_1EB1_29FA_4481;
   localparam logic [63:0] RESIDUE_RANDOM = 64'h1807_67FF_BF36_F2F0;
   localparam logic [2:0] BANK8_BEAT0_BIT511 = 3'h1;
+  localparam logic [1:0] BANK4_BEAT0_BIT511 = 2'h1;
   localparam logic [7:0] BUCKET_BEAT0_BIT511 = 8'hD8;
   localparam logic [23:0] TAG_BEAT0_BIT511 = 24'h37_A0EC;
   localparam logic [2:0] BANK8_BEAT0_BIT0 = 3'h1;
   localparam logic [7:0] BUCKET_BEAT0_BIT0 = 8'hB0;
   localparam logic [23:0] TAG_BEAT0_BIT0 = 24'h02_BC31;
   localparam logic [2:0] BANK8_BEAT17_BIT300 = 3'h6;
+  localparam logic [1:0] BANK4_BEAT17_BIT300 = 2'h2;
   localparam logic [7:0] BUCKET_BEAT17_BIT300 = 8'h40;
   localparam logic [23:0] TAG_BEAT17_BIT300 = 24'h06_6D0B;
   localparam logic [2:0] BANK8_ONES = 3'h1;
@@ -167,7 +174,7 @@ package dedup_tb_pkg;
   endfunction
 
   function automatic int residue_bank(input logic [63:0] residue);
-    return int'(residue[2:0]);
+    return int'(residue[2:0]) % NUM_BANKS;
   endfunction
 
   function automatic int residue_bucket(input logic [63:0] residue);

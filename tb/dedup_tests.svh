@@ -101,6 +101,8 @@ task automatic test_residue();
   logic [27:0] page;
   logic [11:0] handle;
   logic [63:0] flips [6];
+  int bank_bit511;
+  int bank_bit300;
   beat_t first_beat;
   beat_t last_beat;
   logic status;
@@ -131,9 +133,11 @@ task automatic test_residue();
       scoreboard.fail($sformatf("bench: residue of vector %0d is %016h, the model gives %016h", index, value, expected[index]));
     end
   end
-  if (residue_bank(RESIDUE_BEAT0_BIT511) != int'(BANK8_BEAT0_BIT511) || residue_bucket(RESIDUE_BEAT0_BIT511) != int'(BUCKET_BEAT0_BIT511) ||
+  bank_bit511 = (NUM_BANKS == 4) ? int'(BANK4_BEAT0_BIT511) : int'(BANK8_BEAT0_BIT511);
+  bank_bit300 = (NUM_BANKS == 4) ? int'(BANK4_BEAT17_BIT300) : int'(BANK8_BEAT17_BIT300);
+  if (residue_bank(RESIDUE_BEAT0_BIT511) != bank_bit511 || residue_bucket(RESIDUE_BEAT0_BIT511) != int'(BUCKET_BEAT0_BIT511) ||
       residue_tag(RESIDUE_BEAT0_BIT511) != TAG_BEAT0_BIT511 || residue_bucket(RESIDUE_RANDOM) != int'(BUCKET_RANDOM) ||
-      residue_tag(RESIDUE_RANDOM) != TAG_RANDOM || residue_bank(RESIDUE_BEAT17_BIT300) != int'(BANK8_BEAT17_BIT300) ||
+      residue_tag(RESIDUE_RANDOM) != TAG_RANDOM || residue_bank(RESIDUE_BEAT17_BIT300) != bank_bit300 ||
       residue_tag(RESIDUE_ONES) != TAG_ONES || residue_bucket(RESIDUE_BEAT0_BIT0) != int'(BUCKET_BEAT0_BIT0)) begin
     scoreboard.fail("bench: field split differs from the reference model's");
   end
@@ -149,9 +153,9 @@ task automatic test_residue();
     expect_result(second, 1'b1, "vector page copy");
     if (scoreboard.page_remap_handle.exists(second)) begin
       handle = scoreboard.page_remap_handle[second];
-      if (handle[11:9] != expected[index][2:0] || handle[8:1] != expected[index][10:3] || handle[0] != 1'b0) begin
+      if (handle[11:9] != 3'(residue_bank(expected[index])) || handle[8:1] != expected[index][10:3] || handle[0] != 1'b0) begin
         scoreboard.fail($sformatf("vector %0d remapped with handle %03h, residue %016h gives bank %0d bucket %02h",
-                                  index, handle, expected[index], expected[index][2:0], expected[index][10:3]));
+                                  index, handle, expected[index], residue_bank(expected[index]), expected[index][10:3]));
       end
     end
     if (index == 6) begin
@@ -400,9 +404,9 @@ task automatic test_snoop();
 
   // Pages compare with pages and frames with frames
   for (int round = 0; round < 4; round++) begin
-    page = send_new(content_of_page(base[round + 4]));
+    page = send_new(content_of_page(base[(round + 4) % NUM_BANKS]));
     for (int step = 0; step < 20; step++) begin
-      snoop.schedule(cycle + 2 + step * 8, frames[round + 4], page);
+      snoop.schedule(cycle + 2 + step * 8, frames[(round + 4) % NUM_BANKS], page);
     end
     expect_result(page, 1'b1, "write to the candidate's number as a page, and to the page's number as a frame");
     wait_quiet();
@@ -414,7 +418,8 @@ task automatic test_snoop();
     for (int index = 0; index < STAGING_SLOTS; index++) begin
       void'(send_new(content_of_page(base[index / 2])));
     end
-    page = send_new(content_of_page(base[4 + round]));
+    // banks 0 to 2 hold the six merges, so with four banks only bank 3 is free
+    page = send_new(content_of_page(base[(NUM_BANKS > 4) ? 4 + round : NUM_BANKS - 1]));
     while (!(dm_valid && !dm_ready && dm_addr == page)) @(posedge clk);
     if (round == 0) begin
       snoop.schedule(cycle + 3, page, world.frame_of_page(page));
@@ -615,9 +620,14 @@ task automatic test_breaks();
     end
   end
 
-  // Breaks into the bank of a probe in the cycles before it arbitrates
+  // Breaks into the bank of a probe in the cycles before it arbitrates. The page needs a bucket
+  // that takes an insert, and with four banks bank 3 also holds the entries steered to bank 7.
   for (int delta = 0; delta <= 6; delta++) begin
-    content_z = content_in_bank(3);
+    int bucket;
+    do begin
+      bucket = int'($urandom % BUCKETS);
+    end while (scoreboard.table_mirror[3][bucket][0].count >= 10'd2 && scoreboard.table_mirror[3][bucket][1].count >= 10'd2);
+    content_z = content_at(3, bucket, 24'($urandom));
     start = cycle + 10;
     page = send_new(content_z, start);
     world.queue_break({3'd3, 8'(delta * 17), 1'b0}, 28'h0FF_FFF0, start + BEATS - 1 + delta);
@@ -1129,7 +1139,7 @@ task automatic test_csr();
   reg_read(REG_CONTROL, data);
   if (data != 32'd0) scoreboard.fail($sformatf("CONTROL after reset reads %08h", data));
   reg_read(REG_STATUS, data);
-  if (data != 32'h0008_0000) scoreboard.fail($sformatf("STATUS after init reads %08h", data));
+  if (data != 32'(NUM_BANKS) << 16) scoreboard.fail($sformatf("STATUS after init reads %08h", data));
   unmapped[0] = 12'h00C;
   unmapped[1] = 12'h034;
   unmapped[2] = 12'h040;
