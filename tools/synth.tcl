@@ -23,7 +23,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl
+# Parameters of the top from the environment, such as NUM_BANKS=4
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+
+read_rtl -top $top {*}$parameters {*}$rtl
 link_design $top
 
 # Clock gates stay, also one that an enable holds open
