@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES := 4
 
 include tools/tools.mk
+include tools/banks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_INPUTS := $(shell python3 kit/aged_view.py --inputs)
