@@ -28,6 +28,7 @@ step() {
 step "model tests" python3 -m pytest -q tests
 step "sign-off lock, design, bench, coverage, mutants" make --no-print-directory bench-ci
 step "synthesis" make --no-print-directory synth
+step "four banks: synthesis, bank select timing and bench" make --no-print-directory banks4
 step "placement and trial route" make --no-print-directory trial-route NUM_CORES="$layout_cores"
 step "placed timing against the open items" make --no-print-directory place-check NUM_CORES="$layout_cores"
 step "floorplan and scan targets" make --no-print-directory floorplan-check
