@@ -15,9 +15,17 @@ def regions(layout, core):
     staging = [c for c in floorplan.macros_of(layout, floorplan.STAGING_MASTER).values() if c["box"]]
     table = [c for c in floorplan.macros_of(layout, floorplan.TABLE_MASTER).values() if c["box"]]
     named = []
-    for box in sorted(floorplan.facing_channels(staging), key=lambda b: (b.x0, b.y0)):
+    # Each channel runs the height of the field, its mouths in the gaps between the rows included
+    columns = {}
+    for box in floorplan.facing_channels(staging):
         side = "west" if box.x0 < sum(c["box"].x0 for c in staging) / len(staging) else "east"
-        named.append((f"staging channel {side}", box))
+        if side in columns:
+            column = columns[side]
+            box = floorplan.Box(min(column.x0, box.x0), min(column.y0, box.y0),
+                                max(column.x1, box.x1), max(column.y1, box.y1))
+        columns[side] = box
+    for side in sorted(columns, key=lambda name: columns[name].x0):
+        named.append((f"staging channel {side}", columns[side]))
     for box in floorplan.facing_channels(table):
         named.append(("table channels", box))
     for component in staging:
