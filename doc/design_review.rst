@@ -110,13 +110,13 @@ queue. Layout runs are named as in the run table, and their figures are placed f
      - serious
      - One 512-bit spine per channel and one 512-bit bus per row crossing, with the bus plan
        and track counts in the specification.
-     - pnr7_k, whose placement and routes pnr9_d keeps: the trial route of the placement is 12
-       tracks over in the staging channels (22
-       in pnr4_i), the global route after the clock tree and its repairs 271 tracks over in
-       all (234 in pnr6_i, 1,080 in pnr5_f), and detailed routing leaves no violation. The
-       first routed run (routing_a, 324 x 216 um core) was
-       35,260 over, most of it in the verify band, which the larger core widened from 19.3 to
-       35.5 um
+     - Open miss. pnr7_k, whose placement and routes pnr9_d keeps: the trial route of the
+       placement is 38 tracks over the router's adjusted capacity in the staging channels,
+       their mouths between the rows included, with free tracks on every such gcell edge; the
+       global route after the clock tree is 70 over in the channels and 146 after its
+       repairs, and detailed routing leaves no violation. The first routed run (routing_a,
+       324 x 216 um core) was 35,260 over, most of it in the verify band, which the larger
+       core widened from 19.3 to 35.5 um
    * - 11
      - The outline was sized on synthesized area, while utilization is read on the routed
        design, so a 64,000 um2 core would read 67 to 69%.
@@ -141,7 +141,9 @@ queue. Layout runs are named as in the run table, and their figures are placed f
        8-cycle probe.
      - minor
      - Only 4 and 8 banks are built, with the bank index taken from residue bits.
-     - test=workload at 8 banks (passing). Open at 4 banks, neither run nor placed
+     - test=workload at 8 banks (passing) and all twelve runs at 4 banks (``make banks4``,
+       passing, probe latency 8 cycles at both). Bank select stage at SS, ideal clocks:
+       224.7 ps at 8 banks, 204.3 ps at 4 (runs/banks4.rst). The 4-bank engine is not placed
    * - 14
      - A unique page demoted again unchanged hit its own entry, verified against its own frame
        and was remapped onto it, so the count showed two users for one.

@@ -99,7 +99,11 @@ Port                 Dir  Width  Clock  Meaning
 ===================  ===  =====  =====  =======================================================
 
 ``tu_break_ready`` is low in reset, during the table clear and the cycle after it, and from the
-cycle after a break is taken until the cycle after that break has entered its bank. The remap outputs other than ``tu_remap_valid`` are meaningful only while it is high.
+cycle after a break is taken until the cycle after that break has entered its bank. A break whose
+handle names a bank that is not built (banks 4 to 7 of a four-bank engine) is dropped in the
+first cycle in which it waits for its bank, so the ready returns as for a break that its bank
+takes at once. The remap outputs other than
+``tu_remap_valid`` are meaningful only while it is high.
 
 AXI4-Lite (east)
 ----------------

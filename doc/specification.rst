@@ -1264,13 +1264,20 @@ mixed (seeds 1, 2)  random traffic with pages demoted again, breaks, snoops and 
 
 The testbench runs under the sign-off command's bench group, twelve runs in about 6 s of
 simulation. All twelve pass on the RTL as it stands, also from random and all-ones start
-states, with 64 cycles per page and a probe latency of 8 cycles in the workload run. The
-runs reach 99.8% of the RTL's lines and 99.7% of its branches. Of the mutants, 27 of 30 over all
-modules are caught (the bar is 26) and 20 of 20 in control logic. The three survivors change
-nothing that a port shows: one holds the clock gate of a bank's write register open, and that
-register is read only in the cycle after the gate opens anyway; one lets a draining slot read
-the staging buffer, whose result is ignored; and one ends one bank's flush walk a cycle early,
-which the interface leaves open.
+states, with 64 cycles per page and a probe latency of 8 cycles in the workload run. The bench
+takes its bank count from the define ``DDE_NUM_BANKS`` (8 without it), and ``make banks4`` runs
+all twelve at 4 banks, where they pass with the same two figures. Coverage and the mutants are
+measured by the sign-off command, and the README gives their figures with the run that made
+them.
+
+Two mutants survive. One holds the interlock ``at_last_beat && probe_waiting`` in the ingress
+ready at 0. A probe waits at most about 12 cycles for its bank, and the next page's last beat
+comes at least 59 cycles after the residue, so the interlock never acts and no legal input can
+show the change. The other drops the compare stage of a flush from a bank's ``walk_busy``. When
+that bank finishes its walk last, ``flush_busy`` then falls in the cycle of the last write-back
+instead of the cycle after it. No probe, break or increment can reach the table in that cycle,
+because the bank is still busy with the write-back, so only a STATUS or CONTROL read that
+samples exactly that cycle could tell, and the bench does not time its reads to the cycle.
 
 The counterexamples of the protocol models map onto these runs as follows.
 
