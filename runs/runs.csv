@@ -94,4 +94,6 @@ pnr8_g,2026-12-25,037b002,final,-16,-77,9,,0,15586,59.2,"pnr8_e rebuilt by make 
 pnr9_a,2026-12-25,882855a+,ECO,-6,-19,5,,,,,"pnr8_g's routed layout; the last port steps against the routed mean: later leaves, scan input buffers, SLVT request gate, sizing on each end's worst path; 1 input-port end under 0 ps; record port_closure.rst"
 pnr9_b,2026-12-25,882855a+,ECO,-6,-16,5,,,,,"pnr9_a with sizing on ends under 3 ps, six rounds; remap_port_kill -0.5 ps in the ECO; record port_closure.rst"
 pnr9_c,2026-12-25,882855a+,ECO,-4,-12,5,,,,,"pnr9_b with sizing on the ten worst paths of each end: no input-port end under 0 ps, nine output and register ends under 0 ps in the flow's timer; record port_closure.rst"
-pnr9_d,2026-12-25,f76215d,final,-4,-12,5,,0,15587,59.2,"pnr9_c rebuilt by make eco; sign-off on d02eae6: SIGNOFF PASS, 28 passed, setup +0.9 ps at SS, hold +4.1 ps at TT; landed; record port_closure.rst"
+pnr9_d,2026-12-25,f76215d,final,-4,-12,5,,0,15587,59.2,"pnr9_c rebuilt by make eco; sign-off on d02eae6 and again on e6f8e5f: SIGNOFF PASS, 28 passed, setup +0.9 ps at SS, hold +4.1 ps at TT; landed; record port_closure.rst"
+trial_b,2026-12-25,bb47b4f+,trial route,,,,70,,,,"the placement of pnr7_k and pnr9_d, trial route with 100 rounds: stops after 26 rounds as with 30, 70 tracks over the adjusted capacity with free tracks on every edge, 38 in the staging channels counted with their mouths; record channel_overflow.rst"
+banks4,2026-12-25,02098cd,synthesis,-101,-9460,,,,30339,,"NUM_BANKS = 4 by make banks4: 39,417 cells and 16 macros against 48,525 and 20; synthesis timing, no layout; bank select stage 204.3 ps at SS against 224.7 ps at 8 banks; all twelve bench runs pass at four banks; record banks4.rst"

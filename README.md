@@ -20,7 +20,8 @@ table banks in two rows on the east side, the north row turned upside down.
 **Status: signed off.** Run pnr9_d (commit `f76215d`) takes the routed layout of run pnr7_k
 through the ECO stage (runs/port_paths.rst, runs/port_closure.rst) and on to GDS and the
 hand-off views. The whole sign-off run on it, with the open items of commit `d02eae6`, ended
-SIGNOFF PASS in 87 minutes: 28 checks passed, and the other six had nothing to judge. The last
+SIGNOFF PASS in 87 minutes: 28 checks passed, and the other six had nothing to judge. A second
+whole run on commit `e6f8e5f` gave the same result and figures. The last
 ECO steps closed the seven input-port paths that run pnr8_g still missed by up to 8.5 ps: they
 time the ports against the routed layout's mean clock arrival as sign-off does, give the port
 registers later clocks where the scan input or a nearby leaf allows, move the request clock
@@ -62,12 +63,17 @@ report in the flow's own timer, and "sign-off" the whole `signoff run` on that l
 | Coverage | 90% lines and branches | check passes | `signoff run` | met |
 | Cycles per page at 50% verify rate | at most 64 | 64 | testbench, test=workload | met |
 | Probe latency | at most 8 cycles | 8 | testbench, test=workload | met |
+| Staging channel overflow, trial route of the placement (review) | 0 in each channel | 38 tracks over the router's adjusted capacity (west 23, east 15), every such gcell edge with free tracks; 70 at the flow's global route after the tree, 146 after its repairs; no router violation after detailed routing (runs/channel_overflow.rst) | `make trial-route` | open |
+| Four banks (review) | probe latency and bank select stage at 4 and 8 banks | 12 of 12 bench runs pass at 4 banks, 64 cycles per page, probe latency 8; bank select stage 204.3 ps at 4 banks, 224.7 ps at 8 (SS, ideal clocks); 39,417 cells and 16 macros at synthesis; not placed (runs/banks4.rst) | `make banks4` | met |
 | Synthesized cells | planned about 85,000 | 48,505 (sign-off's synth_cells); 125,102 routed cells | build/synth | NUM_BANKS = 8 |
 
 ### Sign-off run
 
 `signoff run signoff/dedup_engine.toml -j 8 --record` on run pnr9_d, commit `d02eae6`:
-SIGNOFF PASS, 28 checks passed, in 87 minutes.
+SIGNOFF PASS, 28 checks passed, in 87 minutes. It was run again on commit `e6f8e5f`, after the
+testbench took its four-bank define and the documents changed, on the same layout: SIGNOFF PASS,
+28 checks passed, in 73 minutes, with every figure of runs/signoff.csv and the two mutant
+survivors unchanged.
 
 | Check | Outcome on pnr9_d |
 |---|---|
@@ -110,21 +116,25 @@ hand-off views, and `make signoff` with the project's own checks. The landing ch
 checkout of commit `d02eae6` with an empty HOME they took 24 minutes and all 13 steps passed.
 
 Open, in signoff/pending as the project's own items, which sign-off does not judge: the overflow
-in the staging channels at the trial route of the placement, which detailed routing clears, and
+in the staging channels at the trial route of the placement (38 tracks over the adjusted
+capacity, their mouths between the rows counted since this was recorded), which detailed
+routing clears, and
 `flow_slack`, the flow's own timer at each stage (placed -192 ps with ideal clocks and no
 repair, -51.8 ps at the global route of the routed stage, which the ECO mends, and -3.6 ps after
 the ECO on output ports and two snoop registers that sign-off reads as met). The SRAMs lead the
 registers around them by 23 to 58 ps, below the plan's 40 ps at the low end, with hold met at
 their inputs. The setup margin at SS is thin, 0.9 ps, and the hold margin 4.1 ps at TT, since
 the last ECO steps keep 3 ps of hold at FF where the rest of the flow keeps 10 ps. The 4-bank
-configuration has not been checked.
+configuration is synthesized, timed at its bank select stage and simulated (`make banks4`),
+but not placed or signed off.
 
 Two mutants survive the testbench and have no better test yet. Mutant 95 holds
 `at_last_beat && probe_waiting` at 0 in the ingress ready: a probe waits at most about 12 cycles
 for its bank, and the next last beat comes at least 59 cycles after the residue, so the
-interlock never acts in any run the bench can make. Mutant 19 holds
-`compare_op == OP_FLUSH` at 0 in the logic of a bank's `walk_busy`, which ends that bank's flush
-walk a cycle early, an order that the interface leaves free.
+interlock never acts in any legal run. Mutant 19 holds `compare_op == OP_FLUSH` at 0 in the
+logic of a bank's `walk_busy`. When that bank ends its flush walk last, `flush_busy` falls in
+the cycle of the last write-back instead of the one after it, which only a register read
+sampled in exactly that cycle could show, and the bench does not time its reads to the cycle.
 
 ## Building
 
@@ -152,6 +162,7 @@ build/ holds every result and is rebuilt from the committed files.
 | `make early` / `make place-early` | sign-off's early check on the netlist or the placement |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make reset-sim` / `make scan-sim` | four-state reset simulation; scan shift through every chain |
+| `make banks4` | the engine at four banks: synthesis, bank select stage timing at 4 and 8 banks, every bench run at 4 banks |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 | `make ci` | the landing checks, as CI runs them |
 
