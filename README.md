@@ -113,7 +113,8 @@ extracted layout, the port paths' surplus hold buffers taken off, later clocks f
 registers, the last port paths sized against the routed mean, the final report and GDS, the
 hand-off views, and `make signoff` with the project's own checks. The landing checks
 (`make ci`) route the full design and prove the routed netlist equal to the RTL; on a clean
-checkout of commit `d02eae6` with an empty HOME they took 24 minutes and all 13 steps passed.
+checkout of commit `e3034d1` with an empty HOME they took 21 minutes and all 14 steps passed,
+the four-bank checks among them.
 
 Open, in signoff/pending as the project's own items, which sign-off does not judge: the overflow
 in the staging channels at the trial route of the placement (38 tracks over the adjusted
