@@ -358,7 +358,7 @@ module hash_bank
       if (break_applied && (compare_way == way[0])) begin
         if (target_last) begin
           written[way].valid = 1'b0;
-        end else if (!target_saturated) begin
+        end else begin
           written[way].count = held[way].count - 1'b1;
         end
       end

@@ -11,7 +11,8 @@ module merge_coordinator
   parameter  int NUM_BANKS = 8,
   localparam int MERGE_SLOTS = NUM_BANKS * SLOTS_PER_BANK,
   localparam int SLOT_INDEX_WIDTH = $clog2(MERGE_SLOTS),
-  localparam int IDLE_HISTORY = 3
+  localparam int IDLE_HISTORY = 3,
+  localparam int SETTLE_HISTORY = IDLE_HISTORY + 1
 ) (
   input  logic                                       clk,
   input  logic                                       rst,
@@ -131,8 +132,13 @@ module merge_coordinator
   logic [MERGE_SLOTS-1:0]         break_match;
   logic                           break_settled;
 
+  // Written bits of the slots, page and candidate together
+  logic [MERGE_SLOTS-1:0]         slot_written;
+
   // New allocation
   logic                           allocate_any;
+  logic                           allocate_request;
+  logic [NUM_BANKS-1:0]           allocate_written;
   logic [SLOT_INDEX_WIDTH-1:0]    allocate_slot;
   logic                           allocate_way;
   logic [ADDRESS_WIDTH-1:0]       allocate_frame;
@@ -154,6 +160,16 @@ module merge_coordinator
     for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
       allocate[slot] = allocate_any && (allocate_slot == SLOT_INDEX_WIDTH'(slot));
     end
+  end
+
+  // An allocation whose page is already written loads no verify request: the slot aborts in the
+  // next cycle without having shown one. The written bit of the slot each bank would take is a
+  // register, so only the decision's allocate terms are late.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      allocate_written[bank] = slot_written[bank * SLOTS_PER_BANK + int'(probe_slot[bank])];
+    end
+    allocate_request = |(probe_done & probe_allocate & ~allocate_written);
   end
 
   // Slot payload, loaded at allocation
@@ -199,14 +215,14 @@ module merge_coordinator
   // a chosen slot. A slot's candidate bit is stale from its loading until the loaded candidate has
   // passed the snoop filter, four cycles on. A slot idle now can only be loaded at this edge, so
   // it takes the page of the decision and leaves its candidate bit out.
-  logic [MERGE_SLOTS-1:0]   slot_written;
-  logic [MERGE_SLOTS-1:0]   idle_before [IDLE_HISTORY];
+  logic [MERGE_SLOTS-1:0]   idle_before [SETTLE_HISTORY];
   logic [STAGING_SLOTS-1:0] written_page_select [MERGE_SLOTS];
   logic [MERGE_SLOTS-1:0]   candidate_fresh;
+  logic [MERGE_SLOTS-1:0]   request_settled;
 
   always_ff @(posedge clk) begin
     idle_before[0] <= slot_idle;
-    for (int cycle = 1; cycle < IDLE_HISTORY; cycle++) begin
+    for (int cycle = 1; cycle < SETTLE_HISTORY; cycle++) begin
       idle_before[cycle] <= idle_before[cycle-1];
     end
   end
@@ -220,6 +236,7 @@ module merge_coordinator
       for (int cycle = 0; cycle < IDLE_HISTORY; cycle++) begin
         candidate_fresh[slot] = candidate_fresh[slot] && !idle_before[cycle][slot];
       end
+      request_settled[slot] = candidate_fresh[slot] && !idle_before[SETTLE_HISTORY-1][slot];
     end
   end
 
@@ -371,7 +388,10 @@ module merge_coordinator
   end
 
   // Verify request register. A slot that has to wait for the port is picked a cycle ahead, and
-  // the next request is formed without vr_req_ready, which only enables the load.
+  // the next request is formed without vr_req_ready, which only enables the load. A waiting slot
+  // is picked only from the fifth cycle after its loading, when the writes to its candidate from
+  // the table read on have reached its written bit, so a request that waits is never loaded
+  // after an abort that ends its merge.
   logic                        request_free;
   logic                        request_pending;
   logic [MERGE_SLOTS-1:0]      request_select;
@@ -392,7 +412,7 @@ module merge_coordinator
     pick_slot = '0;
     pick_frame = '0;
     for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
-      waiting[slot] = (state[slot] == SLOT_REQUEST) && !presented[slot] && !abort[slot];
+      waiting[slot] = (state[slot] == SLOT_REQUEST) && !presented[slot] && !abort[slot] && request_settled[slot];
       if (waiting_pick[slot]) begin
         pick_slot = pick_slot | SLOT_INDEX_WIDTH'(slot);
         pick_frame = pick_frame | candidate[slot];
@@ -417,8 +437,8 @@ module merge_coordinator
       vr_req_valid <= 1'b0;
       request_pending <= 1'b0;
     end else if (request_free) begin
-      vr_req_valid <= pick_ready || allocate_any;
-      request_pending <= pick_ready || allocate_any;
+      vr_req_valid <= pick_ready || allocate_request;
+      request_pending <= pick_ready || allocate_request;
     end
   end
 
