@@ -1,5 +1,6 @@
 # Tools of the flow and their options
 
+# Threads of the equivalence run
 THREADS ?= 4
 
 # Synthesis
@@ -13,7 +14,11 @@ synthesize = EDA_NO_STAMP=1 $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(KI
 # The flow takes the router in place of openroad, and the synthesized netlist as it is.
 OPENROAD_EXE := /usr/local/bin/laypnr
 export OPENROAD_EXE
-export NUM_CORES := $(THREADS)
+# Every layout stage runs on 8 threads, whatever the command line says: the placer and the
+# router repeat a layout from the same inputs at a fixed thread count, so make alone repeats it.
+# Synthesis runs on the 4 threads that its script sets.
+override NUM_CORES := 8
+export NUM_CORES
 export NET_LAYERS_TCL := $(CURDIR)/tools/hooks/net_layers.tcl
 
 # The ECO stage's repair of the routed layout, with the router's own command
