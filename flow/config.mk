@@ -6,7 +6,8 @@ export PLATFORM    = asap7
 export LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
 
-export NUM_CORES ?= 4
+# Threads of every stage, fixed so that a run repeats exactly
+export NUM_CORES = 8
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/dedup_engine.v
