@@ -61,8 +61,8 @@ queue. Layout runs are named as in the run table, and their figures are placed f
        count of 0.
      - serious
      - The count saturates at 1023. A hit whose count plus pins would pass it completes
-       unmerged, and a break leaves 1023 unchanged.
-     - test=saturate (passing)
+       unmerged, so every count is exact, and an applied break subtracts one at 1023 too.
+     - test=saturate (passing), protocol models (passing)
    * - 6
      - Lock bits in the SRAM survived ``rst_n`` and were random at power-on, so a stale lock
        could hang its bank.

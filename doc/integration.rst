@@ -94,9 +94,11 @@ remapped onto other content or onto a free frame.
      - snoops every host write once with its page and frame, and every other write into a
        frame (a copy-on-write fill, the reuse of a freed frame) with that frame
    * - verify memory
-     - returns every read whole within its bound, also across a reset of the engine alone,
-       includes every write snooped before the read was taken, and takes requests fast
-       enough to keep the page rate
+     - takes each request and returns its 64 beats within 200 cycles of the first cycle in
+       which the request is shown, and includes every write snooped before the read was taken.
+       Correctness needs only every beat within 200 cycles of the request's acceptance, also
+       across a reset of the engine alone, so a slower memory costs merges and page rate,
+       never correctness
    * - translation unit
      - applies every remap in its cycle, orders a write snooped in that cycle after it, keeps
        one handle per frame, breaks every page that leaves a frame with a handle, and ignores

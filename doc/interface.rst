@@ -99,7 +99,9 @@ Port                 Dir  Width  Clock  Meaning
 ===================  ===  =====  =====  =======================================================
 
 ``tu_break_ready`` is low in reset, during the table clear and the cycle after it, and from the
-cycle after a break is taken until the cycle after that break has entered its bank. A break whose
+cycle after a break is taken until the cycle after that break has entered its bank. A break
+offer taken back before ``tu_break_ready`` takes it has no effect. With its bank free, a break
+taken in cycle b enters its bank in b+2, and ``tu_break_ready`` is high again in b+4. A break whose
 handle names a bank that is not built (banks 4 to 7 of a four-bank engine) is dropped in the
 first cycle in which it waits for its bank, so the ready returns as for a break that its bank
 takes at once. The remap outputs other than
@@ -153,7 +155,9 @@ The minimum delays are 0. Every input is driven by a ``BUFx4`` and every output 
 Registers
 =========
 
-Unmapped reads return 0, and unmapped writes are ignored. Write strobes matter for CONTROL
+Unmapped reads return 0, and unmapped writes are ignored. An address whose bits 1:0 are not 0
+is unmapped. Bits that the table does not list read 0, and writes to them are ignored. Write
+strobes matter for CONTROL
 only, where byte 0 holds both writable bits. Counters are 32 bits, wrap, live in the clk domain
 and are cleared by ``rst_n`` only.
 
@@ -178,7 +182,8 @@ Offset  Name             Access  Contents
 0x030   FRAMING_ERRORS   RO      pages whose ``dm_last`` disagreed with the beat count
 ======  ===============  ======  ==================================================================
 
-A mismatch counts in VERIFY_MISMATCH only, not in MERGES_ABORTED. A present hit counts in
+A mismatch counts in VERIFY_MISMATCH only, not in MERGES_ABORTED. A merge aborted before its
+verify request counts in MERGES_ABORTED only. A present hit counts in
 HITS_UNMERGED even when the page also had the no-merge flag, and a no-merge page that misses is
 not counted there. A counter read returns its value from some cycle between the address
 handshake and the data, so an event in those cycles may or may not be included. The counters
@@ -203,8 +208,8 @@ Snoops
    * - Case
      - Outcome
    * - write to the page or the candidate snooped in cycle t, up to r-1
-     - no remap in cycle r. The merge ends in t+3 and counts in MERGES_ABORTED, and the page
-       completes with status 0
+     - no remap in cycle r. The merge ends at the end of cycle t+3 and counts in
+       MERGES_ABORTED, and the page completes with status 0
    * - the same write snooped in cycle r
      - the remap stands, and the translation unit orders the write after it
    * - the same write snooped in cycle r+1
@@ -226,14 +231,16 @@ Snoops
    * - first beat first offered later, during the table clear
      - snoops are recorded against it as for any waiting first beat, so it counts as written
        only if one hits
-   * - write to a candidate frame from the cycle of its table read (L+6) on
-     - the merge is aborted before its remap. A write in L+6 or L+7 ends the merge only after
-       its verify request is on the port (L+8), so the slot drains the 64 beats
+   * - write to a candidate frame from the cycle of its table read (L+6) on, or to the page
+       from L+4 on
+     - the merge is aborted before its remap. A write to the page in L+5, like one to the
+       candidate in L+6 or L+7, ends the merge only after its verify request is on the port
+       (L+8), so the slot drains the 64 beats. A page written in L+4 gets no request
    * - write to a candidate frame before L+6
      - no abort, and the verify read returns the new data
    * - write to the page or candidate of a merge whose verify ends in a mismatch, with the
        64th response beat on the port in cycle c
-     - counted in MERGES_ABORTED if snooped by cycle c+2, and in VERIFY_MISMATCH if snooped
+     - counted in MERGES_ABORTED if snooped by cycle c+6, and in VERIFY_MISMATCH if snooped
        later. The page completes with status 0 either way
    * - two lanes hit one page, or one lane hits several slots
      - each hit slot is marked, with the same outcome as one hit
@@ -267,7 +274,7 @@ Write-breaks and merges on one entry
    * - break naming bank 4 to 7 with four banks
      - dropped and counted
    * - break on a saturated entry (count 1023)
-     - applied, the count stays 1023
+     - applied, the count falls to 1022 and the next copy can merge again
    * - two merges on one entry
      - both run, each pins the entry, and each was allowed only while count plus pins was
        below 1023. Their remaps go out in separate cycles in either order, each adding one
@@ -360,8 +367,9 @@ Resets and transfers
    * - beats taken before the clk domain enters reset
      - the page is discarded and never completes
    * - ``dm_ready``, ``tu_break_ready``, ``vr_req_valid``, ``tu_remap_valid``, ``dm_done_valid``
-     - low from the edge at which the clk domain enters reset. ``tu_break_ready`` rises in the
-       256th cycle after the release and ``dm_ready`` in the 258th
+     - low from the edge at which the clk domain enters reset. Counting the edge at which the
+       clk domain leaves reset as edge 0, ``tu_break_ready`` is high from edge 257 and
+       ``dm_ready`` from edge 258
    * - verify request on the port, not yet taken, when the clk domain enters reset
      - withdrawn
    * - first cycle in which ``dm_ready`` is high again
@@ -417,10 +425,11 @@ Snoop source (``sn_``)
    A freed frame keeps its content until such a write.
 
 Verify memory (``vr_``)
-   Returns the 64 beats of a request in order, with its tag, all within 200 cycles of taking
-   the request, and at most one beat per cycle. The bound holds across a reset of the engine
-   alone. A write snooped in cycle t is in the data of every read taken after cycle t. To keep
-   the page rate a request is taken within 100 cycles.
+   Takes each request and returns its 64 beats in order, with its tag and at most one beat a
+   cycle, within 200 cycles of the first cycle in which the request is shown. Correctness needs
+   only every beat within 200 cycles of the request's acceptance, also across a reset of the
+   engine alone, so a slower memory costs merges and page rate, never correctness. A write
+   snooped in cycle t is in the data of every read taken after cycle t.
    A request withdrawn by a reset is not served. The memory is not reset by ``rst_n``, and
    beats that it still sends after one are dropped.
 

@@ -220,7 +220,8 @@ interface build on them.
    * - remap visible in cycle r
      - completion with status 1 in r+3 at the earliest
    * - write to the page or candidate of a merge in cycle t, up to r-1
-     - the merge ends in t+3, and its completion with status 0 comes in t+5 at the earliest
+     - the merge ends at the end of cycle t+3, and its completion with status 0 comes in t+5 at
+       the earliest
    * - 64th verify response beat of a mismatching merge in cycle c
      - completion with status 0 in c+11 at the earliest
    * - completion on ``dm_done`` in cycle d
@@ -229,11 +230,11 @@ interface build on them.
      - no remap is picked or loaded in b+1, so a remap can come a cycle later
 
 The merge coordinator reads the written bits through its own registers, three cycles after the
-write, which is why an abort ends the merge in t+3. A ready slot written in cycle t can still be
-picked up to t+3. Its pick is then dropped, its remap is not loaded, or it is killed, and the
-next ready slot's remap can come up to three cycles later than it would have. When a break is
-accepted, its handle is compared with every slot into a register, so in the first cycle that
-the break is held every pick is dropped.
+write, which is why an abort ends the merge at the end of cycle t+3. A ready slot written in
+cycle t can still be picked up to t+3. Its pick is then dropped, its remap is not loaded, or it
+is killed, and the next ready slot's remap can come up to three cycles later than it would have.
+When a break is accepted, its handle is compared with every slot into a register, so in the
+first cycle that the break is held every pick is dropped.
 
 Pass-through
 ------------
@@ -357,10 +358,12 @@ for the share increment) and drain (aborted with response beats still owed).
 There is one verify request register. The slot to load next is picked a cycle ahead. A slot
 still waiting for the register goes first, the lowest such slot, and otherwise the slot
 allocated in this cycle, so with the register free the request of a probe compared at edge L+7
-is on the port in L+8. The verify tag is the merge slot number, bank in the upper bits and slot
-in bank in bit 0. Each response beat is compared with the staged beat of the same index, and
-the result is judged at the last beat, so a mismatching page completes unmerged only after its
-64th beat.
+is on the port in L+8. A slot whose page was written by L+4 is aborted at its allocation edge
+and loads no request. A waiting slot is picked no sooner than the fifth cycle after its
+allocation, when writes to its candidate from the table read on have reached its written bit.
+The verify tag is the merge slot number, bank in the upper bits and slot in bank in bit 0. Each
+response beat is compared with the staged beat of the same index, and the result is judged at
+the last beat, so a mismatching page completes unmerged only after its 64th beat.
 
 One remap issues per cycle, chosen in the two stages described under the remap choice and snoop
 kill. The remap kill is registered next to the ``tu_`` pins and is set when a break with the
@@ -384,11 +387,12 @@ keeps an old candidate's beats away from a new merge on the same tag.
 Write-break
 -----------
 
-A break applies only where the entry at its handle is valid and holds the break frame.
-Otherwise it is dropped and counted, because the position may have been flushed or replaced
-since the remap. An applied break leaves a count of 1023 unchanged and otherwise subtracts
-one. When the count reaches 0 the entry is invalidated and every merge of the bank pinned to
-it that has not issued its remap is aborted, so no remap can land on a frame that no page uses.
+A break applies only where the entry at its handle is valid and holds the break frame. Otherwise
+it is dropped and counted, because the position may have been flushed or replaced since the
+remap. An applied break subtracts one, at 1023 too, because a merge is allowed only while count
+plus pins is below 1023 and every count is therefore exact. When the count reaches 0 the entry
+is invalidated and every merge of the bank pinned to it that has not issued its remap is
+aborted, so no remap can land on a frame that no page uses.
 
 An accepted break is registered at the ``tu_`` pins and moves a cycle later into a second
 register, from which its bank arbitrates. Two rules keep the count in step with the translation
@@ -444,16 +448,18 @@ Throughput and staging occupancy
 ================================
 
 The block must take one page every 64 cycles at a 50% verify rate. We read the required 200
-cycles as the whole verify read, so all 64 beats of one request arrive in order within 200
-cycles of the request's acceptance.
+cycles as the whole verify read, so the memory takes each request and returns its 64 beats in
+order within 200 cycles of the first cycle in which the request is shown. Correctness needs
+only every beat within 200 cycles of the request's acceptance, so a slower memory costs merges
+and page rate, never correctness.
 
-A verified page holds its staging slot for about 64 + 8 + 200 + 16 = 288 cycles (ingress,
-probe, verify read, then compare, remap choice, completion and slot release). Six slots give
-6 x 64 = 384 cycles, so even at a 100% verify rate the buffer keeps up as long as a request
-waits no more than 384 - 288 = 96 cycles for ``vr_req_ready``. A merge holds its merge slot
-for about 219 cycles. In the worst
-case every duplicate lands on one entry of one bank, and at a 50% verify rate one merge starts
-every 128 cycles. Two slots per bank cover 2 x 128 = 256 cycles, which is more than 219.
+A verified page holds its staging slot for about 64 + 8 + 200 + 16 = 288 cycles (ingress, probe,
+verify read, then compare, remap choice, completion and slot release). Six slots give 6 x 64 =
+384 cycles. At a 100% verify rate the one request register carries a request every 64 cycles, so
+the page rate holds as long as the memory takes every request within 60 cycles of its showing. A
+merge holds its merge slot for about 219 cycles. In the worst case every duplicate lands on one
+entry of one bank, and at a 50% verify rate one merge starts every 128 cycles. Two slots per
+bank cover 2 x 128 = 256 cycles, which is more than 219.
 
 Clocks
 ======
@@ -571,16 +577,16 @@ and needs no reset time.
 Reset of the clk domain alone. Every page in staging or under merge, every queued completion,
 every remap not yet out, the counters and the clk side of the flush handshake are discarded.
 After the release each bank writes all 256 buckets to 0 (256 cycles, banks together), because
-SRAM content is random at power-on and a lock must not outlive a reset. ``tu_break_ready``
-rises when the clear is done, in the 256th cycle after the release, from a copy of the clear
-counter in the translation port. ``dm_ready`` rises two cycles later, because the ingress
-registers the banks' busy bits twice before it uses them. A verify response for an idle slot or a
-slot waiting to send its request is dropped, which covers responses owed from before the
-reset. The first verify request can issue no earlier than 258 + 63 + 8 = 329 cycles after the
-release, and every response owed from before the reset has arrived within 200 cycles of its
-request's acceptance, so old and new responses never meet. The cfg_clk domain keeps CONTROL,
-so an enabled engine is enabled again after the clear, and a flush request still pending is
-served after the clear.
+SRAM content is random at power-on and a lock must not outlive a reset. ``tu_break_ready`` rises
+when the clear is done, from a copy of the clear counter in the translation port, and
+``dm_ready`` a cycle later, because the ingress registers the banks' busy bits twice where the
+translation port registers its copy once (the cycles are in the interface's resets table). A
+verify response for an idle slot or a slot waiting to send its request is dropped, which covers
+responses owed from before the reset. The first verify request can issue no earlier than
+258 + 63 + 8 = 329 cycles after the release, and every response owed from before the reset has
+arrived within 200 cycles of its request's acceptance, so old and new responses never meet. The
+cfg_clk domain keeps CONTROL, so an enabled engine is enabled again after the clear, and a flush
+request still pending is served after the clear.
 
 Reset of the cfg_clk domain alone. The AXI4-Lite slave and CONTROL reset (enable 0, no flush
 request), and a transfer in progress is lost. The clk domain keeps running. Pages that start
@@ -590,8 +596,9 @@ In ``test_mode`` the synchronized reset comes straight from its pin, so the test
 The bypass is one kit gate inside the ``reset_sync`` wrapper, which case analysis holds at 0 in
 functional mode, so no timing arc runs from a reset pin past its synchronizer. In the clk domain
 the bypass joins each copy behind its register. The copies still follow the synchronizer in test
-mode, which agrees with the pin while the tester holds it. In scan test the readies follow the
-synchronizer, not the pin.
+mode, which agrees with the pin while the tester holds it. In test mode the clk domain enters
+reset on the first clk edge after ``rst_n`` falls, its readies and valids with it, and leaves it
+as in functional mode. The ports take no traffic in test mode while a reset acts.
 
 Scan
 ====
