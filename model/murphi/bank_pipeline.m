@@ -333,8 +333,6 @@ begin
   if bucket[w].valid then
     if bucket[w].frame = op.frame then
       wrote := true;
-    endif;
-    if bucket[w].frame = op.frame & bucket[w].count < SATURATED then
       bucket[w].count := bucket[w].count - 1;
       if bucket[w].count = 0 then
         assert !op.remap_after "ownership: remap issued past a break that released its entry";

@@ -24,6 +24,7 @@ const
   SOURCE_READS_EARLY : 5;
   FREED_FRAME_READS_ANY : 6;
   COUNT_CHECKED_AFTER_RESET : 7;
+  SATURATED_BREAK_SKIPPED : 8;
 
   VARIANT : DESIGN;
 
@@ -614,7 +615,8 @@ var w : way_t;
 begin
   w := break_held.way;
   if bucket[w].valid then
-    if bucket[w].frame = break_held.frame & bucket[w].count < SATURATED then
+    if bucket[w].frame = break_held.frame
+       & (VARIANT != SATURATED_BREAK_SKIPPED | bucket[w].count < SATURATED) then
       bucket[w].count := bucket[w].count - 1;
       if bucket[w].count = 0 then
         invalidate(w);
@@ -748,7 +750,7 @@ end;
 invariant "count: share count equals the users of the frame"
   forall w : way_t do
     bucket[w].valid
-    -> (bucket[w].count = SATURATED | (after_reset & VARIANT != COUNT_CHECKED_AFTER_RESET)
+    -> ((after_reset & VARIANT != COUNT_CHECKED_AFTER_RESET)
         | !handle_is(bucket[w].frame, w)
         | bucket[w].count + increments_owed(w, bucket[w].frame)
           = users(bucket[w].frame) + breaks_owed(w, bucket[w].frame))
@@ -758,7 +760,7 @@ invariant "count: share count equals the users of the frame"
 invariant "count: share count never above the users of the frame"
   forall w : way_t do
     bucket[w].valid
-    -> (bucket[w].count = SATURATED | !handle_is(bucket[w].frame, w)
+    -> (!handle_is(bucket[w].frame, w)
         | bucket[w].count + increments_owed(w, bucket[w].frame)
           <= users(bucket[w].frame) + breaks_owed(w, bucket[w].frame))
   endforall;

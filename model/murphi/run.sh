@@ -79,6 +79,8 @@ check merge_freed_frame_reads_any merge_protocol.m FREED_FRAME_READS_ANY \
   'ownership: remap onto a free frame'
 check merge_count_checked_after_reset merge_protocol.m COUNT_CHECKED_AFTER_RESET \
   'invariant "count: share count equals the users of the frame" failed'
+check merge_saturated_break_skipped merge_protocol.m SATURATED_BREAK_SKIPPED \
+  'invariant "count: share count equals the users of the frame" failed'
 
 check bank_break_before_update bank_pipeline.m BREAK_BEFORE_UPDATE \
   'count: break entered the bank ahead of an owed share increment'
