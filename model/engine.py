@@ -191,8 +191,7 @@ class Engine:
             return "dropped"
 
         self.counters["breaks_applied"] += 1
-        if entry.count < SHARE_LIMIT:
-            entry.count -= 1
+        entry.count -= 1
         if entry.count == 0:
             entry.valid = False
             for slot, merge in enumerate(self.slots):

@@ -253,8 +253,30 @@ def test_count_saturation():
         model.remap_done(model.probe(page, 0x8000 + page, HIT).slot)
     assert model.entry(HANDLE0).count == SHARE_LIMIT
     assert model.probe(0x5000, 0x9000, HIT).kind == "saturated"
+
+
+def test_saturated_count_released():
+    model = engine()
+    model.probe(0, 0x7000, HIT)
+    for page in range(1, SHARE_LIMIT):
+        model.remap_done(model.probe(page, 0x8000 + page, HIT).slot)
+
+    # One sharer leaves
     assert model.write_break(HANDLE0, 0x7000) == "applied"
+    assert model.entry(HANDLE0).count == SHARE_LIMIT - 1
+    outcome = model.probe(0x5000, 0x9000, HIT)
+    assert outcome.kind == "merge"
+    model.remap_done(outcome.slot)
     assert model.entry(HANDLE0).count == SHARE_LIMIT
+
+    # Every sharer leaves
+    for _ in range(SHARE_LIMIT - 1):
+        assert model.write_break(HANDLE0, 0x7000) == "applied"
+    assert (model.entry(HANDLE0).valid, model.entry(HANDLE0).count) == (True, 1)
+    assert model.counters["breaks_applied"] == SHARE_LIMIT
+    model.flush()
+    assert not model.entry(HANDLE0).valid
+    assert model.probe(0x6000, 0xA000, HIT).kind == "insert"
 
 
 # Write-break
