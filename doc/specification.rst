@@ -1110,8 +1110,8 @@ for example).
 It checks data (a page is never remapped onto a frame whose content differs from its own at
 the time of the remap), ownership (never onto a free frame), count, order (no remap after a
 snooped write to the page or its candidate) and liveness (every page can complete and every
-slot can return to idle). The count property reads: for the valid, unsaturated entry at the
-translation unit's handle of its frame, the count plus the owed increments equals the pages
+slot can return to idle). The count property reads: for the valid entry at the translation
+unit's handle of its frame, saturated or not, the count plus the owed increments equals the pages
 that map the frame plus the owed breaks. After a reset of the engine alone only "at most"
 holds.
 
@@ -1141,7 +1141,10 @@ cycles after the write, the break held for a cycle at the pins before the bank m
 the bank's write stage and the abort of a break to zero in its write cycle. It writes the bucket
 at the compare edge, because the next read comes after the write stage either way. It leaves
 out the candidate's path to the snoop filter: a candidate is compared with the snoops from its
-table read on, with one history register where the RTL has three.
+table read on, with one history register where the RTL has three. It loads a new slot's request
+an edge after the allocation, so the written gate at the allocation edge and the waiting slot's
+hold to the fifth cycle are not in it, and no property checks that a request is never shown for
+a merge that has ended.
 
 Results
 -------
@@ -1149,12 +1152,12 @@ Results
 ==========================================  ============  ======================  ==========
 Run                                         Result        States                  Time
 ==========================================  ============  ======================  ==========
-message-level, safety and liveness          no error      2,007,416               134 s
-cycle-level, safety, 2 probes               no error      1,471,268               74 s
-cycle-level, liveness, 2 probes, 1 break,   no error      212,637                 31 s
+message-level, safety and liveness          no error      1,965,116               75 s
+cycle-level, safety, 2 probes               no error      1,471,178               44 s
+cycle-level, liveness, 2 probes, 1 break,   no error      212,631                 19 s
 1 snoop
-7 planted faults, message-level             each found    80,292 to 1,101,895     1 to 33 s
-7 planted faults, cycle-level               each found    59,817 to 503,043       1 to 18 s
+8 planted faults, message-level             each found    25,976 to 1,452,997     1 to 29 s
+7 planted faults, cycle-level               each found    62,342 to 205,182       1 to 4 s
 ==========================================  ============  ======================  ==========
 
 ``make model`` fails if a design run finds an error, or if a planted fault is not found with its
@@ -1162,7 +1165,7 @@ expected message. The planted faults are an increment overtaken by a break (both
 demotion port opening before owed beats arrive, a snooped write sparing a ready merge, an aborted
 merge freeing its tag while its request is presented (both), the source reading a page before it
 offers beat 0, a freed frame reading back any value, the count checked after a reset of the
-engine alone, a held break that does not block its slots, choice stages that do not drop a
+engine alone, a break that leaves a saturated count unchanged, a held break that does not block its slots, choice stages that do not drop a
 blocked slot, and no break kill, snoop history or snoop kill. The state counts of a planted
 fault vary a little between runs, because two threads search and stop at the first error.
 
