@@ -1028,9 +1028,7 @@ module dedup_scoreboard
       return;
     end
     count(REG_BREAKS_APPLIED);
-    if (entry.count != 10'(SHARE_LIMIT)) begin
-      entry.count = entry.count - 10'd1;
-    end
+    entry.count = entry.count - 10'd1;
     if (entry.count == 10'd0) begin
       entry.valid = 1'b0;
       for (int slot = bank * SLOTS_PER_BANK; slot < (bank + 1) * SLOTS_PER_BANK; slot++) begin

@@ -812,7 +812,7 @@ task automatic test_abort();
   check_counters("abort");
 endtask
 
-// 1,100 copies of the all-zero page: the count stops at 1023
+// 1,100 copies of the all-zero page: the count stops at 1023, and breaks release it again
 task automatic test_saturate();
   localparam int COPIES = 1100;
   logic [27:0] first;
@@ -821,11 +821,18 @@ task automatic test_saturate();
   int bucket;
   logic [27:0] page;
   logic [27:0] copies [$];
+  logic [27:0] sharers [$];
   logic [11:0] handle;
+  logic [31:0] applied_before;
+  logic [31:0] applied_after;
+  logic [31:0] inserted_before;
+  logic [31:0] inserted_after;
+  logic [31:0] hits_before;
+  logic [31:0] hits_after;
   logic status;
   int merged;
 
-  watchdog_cycles = 240000;
+  watchdog_cycles = 260000;
   set_enable(1'b1);
   responder.configure(70, 1, 1'b0, 1'b0);
   first = send_new(zero_content());
@@ -835,7 +842,10 @@ task automatic test_saturate();
   merged = 0;
   foreach (copies[index]) begin
     wait_result(copies[index], status, 90000);
-    if (status === 1'b1) merged++;
+    if (status === 1'b1) begin
+      merged++;
+      sharers.push_back(copies[index]);
+    end
     if (status !== 1'(index < SHARE_LIMIT - 1)) begin
       scoreboard.fail($sformatf("zero copy %0d completed with status %0d", index, status));
     end
@@ -846,11 +856,45 @@ task automatic test_saturate();
     scoreboard.fail($sformatf("bench: zero entry count %0d", scoreboard.entry_count(handle)));
   end
 
-  // A break leaves a saturated count where it is
-  world.queue_break(handle, world.frame_of_page(first), cycle + 1);
+  // One sharer leaves by copy-on-write: its break takes the count to 1022, so the next copy
+  // merges and the one after it is saturated again
+  reg_read(REG_BREAKS_APPLIED, applied_before);
+  void'(host_write(sharers.pop_front()));
   wait_quiet();
   page = send_new(zero_content());
-  expect_result(page, 1'b0, "copy after a break of a saturated entry");
+  expect_result(page, 1'b1, "copy after a break of a saturated entry");
+  if (scoreboard.page_status.exists(page) && scoreboard.page_status[page]) sharers.push_back(page);
+  page = send_new(zero_content());
+  expect_result(page, 1'b0, "copy at a count of 1023 again");
+
+  // Every sharer leaves, so the count falls to 1, the flush clears the entry and the next copy
+  // is inserted
+  foreach (sharers[index]) begin
+    void'(host_write(sharers[index]));
+  end
+  wait_quiet();
+  reg_read(REG_BREAKS_APPLIED, applied_after);
+  if (applied_after - applied_before != 32'(sharers.size() + 1)) begin
+    scoreboard.fail($sformatf("BREAKS_APPLIED rose by %0d for %0d sharers leaving", applied_after - applied_before,
+                              sharers.size() + 1));
+  end
+  if (scoreboard.entry_count(handle) != 1) begin
+    scoreboard.fail($sformatf("bench: zero entry count %0d after every sharer left", scoreboard.entry_count(handle)));
+  end
+  flush_table();
+  reg_read(REG_PAGES_INSERTED, inserted_before);
+  reg_read(REG_HITS_UNMERGED, hits_before);
+  page = send_new(zero_content());
+  expect_result(page, 1'b0, "zero page after the flush");
+  wait_quiet();
+  reg_read(REG_PAGES_INSERTED, inserted_after);
+  reg_read(REG_HITS_UNMERGED, hits_after);
+  if (inserted_after - inserted_before != 32'd1 || hits_after != hits_before) begin
+    scoreboard.fail($sformatf("zero page after the flush: PAGES_INSERTED rose by %0d and HITS_UNMERGED by %0d, expected 1 and 0",
+                              inserted_after - inserted_before, hits_after - hits_before));
+  end
+  page = send_new(zero_content());
+  expect_result(page, 1'b1, "copy of the zero page inserted after the flush");
 
   // Both ways of one bucket in bank 2 up to the limit. The last copies go one at a time, so no
   // other merge pins the entry when they are probed.
