@@ -373,6 +373,8 @@ module dedup_engine_tb;
     scoreboard.page_last_cycle.delete(page);
     scoreboard.page_first_cycle.delete(page);
     scoreboard.page_accept_cycle.delete(page);
+    scoreboard.page_request_cycle.delete(page);
+    scoreboard.page_request_tag.delete(page);
     demotion.push(page, frame, content, not_before, last_beat, gap);
   endfunction
 

@@ -62,6 +62,9 @@ module dedup_scoreboard
   localparam int INIT_CYCLES = 255;
   localparam int QUIET_AFTER_RESET = 200;
   localparam int PROBE_LATENCY = 8;
+  localparam int WRITTEN_BITS_DELAY = 3;
+  localparam int ALLOCATION_ABORT_LATENCY = 10;
+  localparam int WAITING_PICK_CYCLES = 5;
   localparam int CONTENDED_LATENCY = 48;
   localparam int DONE_WINDOW = 300;
   localparam int REMAP_WINDOW = 400;
@@ -105,6 +108,7 @@ module dedup_scoreboard
     logic        written;
     int          written_cycle;
     logic        candidate_written;
+    int          candidate_written_cycle;
     logic        handle_broken;
     logic        doomed;
     // probe prediction
@@ -120,6 +124,9 @@ module dedup_scoreboard
     int          insert_way;
     logic        ambiguous_no_merge;
     logic        strict;
+    logic        compare_known;
+    int          done_earliest;
+    int          done_latest;
     int          merge_slot;
     // result
     logic        expect_status;
@@ -228,6 +235,8 @@ module dedup_scoreboard
   int          page_last_cycle [logic [27:0]];
   int          page_first_cycle [logic [27:0]];
   int          page_accept_cycle [logic [27:0]];
+  int          page_request_cycle [logic [27:0]];
+  logic [3:0]  page_request_tag [logic [27:0]];
   logic [11:0] page_remap_handle [logic [27:0]];
   int          page_latency [logic [27:0]];
 
@@ -695,6 +704,7 @@ module dedup_scoreboard
           end
           if (pages[index].state == PAGE_PROBING && pages[index].predicted && pages[index].allow_merge &&
               pages[index].candidate == frame && cycle >= pages[index].last_cycle + 6) begin
+            if (!pages[index].candidate_written) pages[index].candidate_written_cycle = cycle;
             pages[index].candidate_written = 1'b1;
           end
         end
@@ -842,8 +852,57 @@ module dedup_scoreboard
     return best;
   endfunction
 
+  // The allocation edge of a probe compared without bank contention ends cycle L+7
+  function automatic int allocation_cycle(input int index);
+    return pages[index].last_cycle + PROBE_LATENCY - 1;
+  endfunction
+
+  // A slot reads the written bit of its page at the allocation edge, so a page written by three
+  // cycles before it gets no request and completes unmerged
+  function automatic logic allocation_written(input int index);
+    return pages[index].allow_merge && pages[index].written &&
+           pages[index].written_cycle <= allocation_cycle(index) - WRITTEN_BITS_DELAY;
+  endfunction
+
+  function automatic int completions_owed();
+    int total;
+    total = 0;
+    for (int index = 0; index < POOL; index++) begin
+      if (pages[index].state == PAGE_RESOLVED) total++;
+    end
+    return total;
+  endfunction
+
+  // A request on the port in cycle c was loaded at the edge that ends c-1, where the slot saw
+  // the writes up to c-4. A slot that waits for the register is picked a cycle ahead of the
+  // load, and only from the fifth cycle after its allocation, when the written bit of its
+  // candidate has caught up, so its request comes seven cycles after the allocation or later.
+  function automatic void check_request(input int index);
+    int loaded;
+    int waited;
+    loaded = cycle - 1;
+    if (pages[index].written && pages[index].written_cycle <= loaded - WRITTEN_BITS_DELAY) begin
+      fail($sformatf("verify request for page %07h in cycle %0d (L+%0d), though the page was written in cycle %0d",
+                     pages[index].addr, cycle, cycle - pages[index].last_cycle, pages[index].written_cycle));
+    end
+    if (!pages[index].compare_known || loaded == allocation_cycle(index)) return;
+    waited = cycle - allocation_cycle(index);
+    if (waited < WAITING_PICK_CYCLES + 2) begin
+      fail($sformatf("verify request for page %07h %0d cycles after its allocation, after waiting for the register (at least %0d)",
+                     pages[index].addr, waited, WAITING_PICK_CYCLES + 2));
+    end
+    if (pages[index].candidate_written && pages[index].candidate_written_cycle <= loaded - WRITTEN_BITS_DELAY) begin
+      fail($sformatf("verify request for page %07h in cycle %0d (L+%0d) after waiting, though candidate %07h was written in cycle %0d (L+%0d)",
+                     pages[index].addr, cycle, cycle - pages[index].last_cycle, pages[index].candidate,
+                     pages[index].candidate_written_cycle, pages[index].candidate_written_cycle - pages[index].last_cycle));
+    end
+  endfunction
+
   function automatic void allocate(input int slot, input int index);
+    check_request(index);
     probe_seen(index, 1'b1);
+    page_request_cycle[pages[index].addr] = cycle;
+    page_request_tag[pages[index].addr] = 4'(slot);
     merges[slot].state = MERGE_REQUEST;
     merges[slot].page = index;
     merges[slot].page_addr = pages[index].addr;
@@ -917,12 +976,19 @@ module dedup_scoreboard
     latency = cycle - pages[index].last_cycle;
     page_latency[pages[index].addr] = latency;
     probes_total++;
-    if (pages[index].strict) begin
+    if (pages[index].strict && pages[index].done_latest == pages[index].last_cycle + PROBE_LATENCY) begin
       probes_uncontended++;
       if (latency > probe_latency_worst) probe_latency_worst = latency;
       if (strict_latency && latency != PROBE_LATENCY) begin
         fail($sformatf("probe result of page %07h after %0d cycles, uncontended probes take %0d",
                        pages[index].addr, latency, PROBE_LATENCY));
+      end
+    end else if (pages[index].strict) begin
+      if (strict_latency && (cycle < pages[index].done_earliest || cycle > pages[index].done_latest)) begin
+        fail($sformatf("page %07h, written in cycle %0d (L+%0d), completed %0d cycles after its last beat, expected %0d to %0d",
+                       pages[index].addr, pages[index].written_cycle, pages[index].written_cycle - pages[index].last_cycle,
+                       latency, pages[index].done_earliest - pages[index].last_cycle,
+                       pages[index].done_latest - pages[index].last_cycle));
       end
     end else if (latency < PROBE_LATENCY) begin
       fail($sformatf("probe result of page %07h after only %0d cycles", pages[index].addr, latency));
@@ -967,7 +1033,11 @@ module dedup_scoreboard
             fail($sformatf("page %07h completed merged at its probe (%s)", dm_done_addr,
                            outcome_name(pages[index].done_kind)));
           end
-          if (pages[index].ambiguous_no_merge) begin
+          // a page written after its probe was formed may also have been allocated a slot that
+          // aborted before its request
+          if (pages[index].ambiguous_no_merge ||
+              (pages[index].allow_merge && (pages[index].written || pages[index].candidate_written ||
+                                            pages[index].handle_broken || pages[index].doomed))) begin
             ambiguous_hit_or_abort++;
           end else if (pages[index].done_hit) begin
             count(REG_HITS_UNMERGED);
@@ -1085,6 +1155,7 @@ module dedup_scoreboard
         pages[index].written = offered_written || hit_now;
         pages[index].written_cycle = cycle;
         pages[index].candidate_written = 1'b0;
+        pages[index].candidate_written_cycle = 0;
         pages[index].handle_broken = 1'b0;
         pages[index].doomed = 1'b0;
         pages[index].predicted = 1'b0;
@@ -1136,6 +1207,9 @@ module dedup_scoreboard
         if (!pages[index].predicted && cycle == last + 5) begin
           pages[index].strict = !flush_active && last_bank_op[pages[index].bank] < last - 6 &&
                                 cycle - release_cycle > INIT_CYCLES + 8;
+          pages[index].compare_known = pages[index].strict;
+          pages[index].done_earliest = last + PROBE_LATENCY;
+          pages[index].done_latest = last + PROBE_LATENCY;
           predict(index);
           if (trace) $display("trace %0d: probe page %07h frame %07h bank %0d bucket %02h tag %06h: done %0d (%s) merge %0d slots %b candidate %07h",
                               cycle, pages[index].addr, pages[index].frame, pages[index].bank, pages[index].bucket,
@@ -1149,9 +1223,21 @@ module dedup_scoreboard
           if (vr_req_valid && !vr_req_ready) pages[index].strict = 1'b0;
         end
         if (pages[index].predicted && cycle == last + PROBE_LATENCY && pages[index].strict && strict_latency) begin
-          fail($sformatf("page %07h shows no probe result %0d cycles after its last beat (expected %s)",
-                         pages[index].addr, PROBE_LATENCY,
-                         pages[index].allow_done ? outcome_name(pages[index].done_kind) : "merge"));
+          if (allocation_written(index)) begin
+            pages[index].done_earliest = last + (pages[index].allow_done ? PROBE_LATENCY : ALLOCATION_ABORT_LATENCY);
+            pages[index].done_latest = last + ALLOCATION_ABORT_LATENCY + completions_owed();
+          end else begin
+            fail($sformatf("page %07h shows no probe result %0d cycles after its last beat (expected %s)",
+                           pages[index].addr, PROBE_LATENCY,
+                           pages[index].allow_done ? outcome_name(pages[index].done_kind) : "merge"));
+            pages[index].strict = 1'b0;
+          end
+        end
+        if (pages[index].predicted && cycle == pages[index].done_latest + 1 && cycle > last + PROBE_LATENCY + 1 &&
+            pages[index].strict && strict_latency) begin
+          fail($sformatf("page %07h, written in cycle %0d (L+%0d), shows no completion %0d cycles after its last beat",
+                         pages[index].addr, pages[index].written_cycle, pages[index].written_cycle - last,
+                         pages[index].done_latest - last));
           pages[index].strict = 1'b0;
         end
         if (cycle > last + CONTENDED_LATENCY && !pages[index].allow_merge) begin

@@ -679,18 +679,44 @@ task automatic test_breaks();
   check_counters("breaks");
 endtask
 
+// MERGES_ABORTED and HITS_UNMERGED once the engine is quiet
+task automatic read_abort_counters(output logic [31:0] aborted, output logic [31:0] hits);
+  wait_quiet();
+  reg_read(REG_MERGES_ABORTED, aborted);
+  reg_read(REG_HITS_UNMERGED, hits);
+endtask
+
+task automatic expect_aborts(input string what, input int count, input logic [31:0] aborted_before,
+                             input logic [31:0] hits_before);
+  logic [31:0] aborted;
+  logic [31:0] hits;
+  read_abort_counters(aborted, hits);
+  if (aborted - aborted_before != 32'(count) || hits != hits_before) begin
+    scoreboard.fail($sformatf("%s: MERGES_ABORTED rose by %0d and HITS_UNMERGED by %0d, expected %0d and 0", what,
+                              aborted - aborted_before, hits - hits_before, count));
+  end
+endtask
+
 // Aborts in every cycle of a verify, then the same tag for a page equal to the old candidate
 task automatic test_abort();
+  localparam int PROBE_LATENCY = 8;
   logic [27:0] owner;
   logic [27:0] blocker_owner;
   logic [27:0] blocker;
   logic [27:0] page;
+  logic [27:0] candidate;
   logic [27:0] reuses [$];
+  logic [31:0] aborted_before;
+  logic [31:0] hits_before;
   int offsets [$];
   content_t content;
   logic status;
   int bank;
   int last;
+  int start;
+  int latency;
+  int delayed;
+  int write_offsets [4] = '{0, 6, 7, 8};
 
   set_enable(1'b1);
   responder.configure(100, 30, 1'b0, 1'b1);
@@ -799,6 +825,102 @@ task automatic test_abort();
     page = send_new(content_of_page(blocker_owner));
     expect_result(page, 1'b1, "merge on the freed tag");
     wait_quiet();
+  end
+
+  // A page written three cycles before its allocation edge gets no verify request. Its slot
+  // aborts at once, so the page completes unmerged three cycles after the edge, counted as an
+  // aborted merge, and the next copy takes the same tag. Without contention the edge ends L+7.
+  // Behind a break in its bank it comes later, and a reference merge with the same timing
+  // finds it.
+  delayed = 0;
+  for (int round = 0; round < 5; round++) begin
+    logic [27:0] next_copy;
+    int delta;
+    int bucket;
+    delta = (round < 2) ? -1 : round - 1;
+    content = content_in_bank(round);
+    bank = residue_bank(world.residue_of(content));
+    bucket = residue_bucket(world.residue_of(content));
+    owner = send_new(content);
+    wait_quiet();
+    latency = PROBE_LATENCY;
+    if (delta >= 0) begin
+      start = cycle + 10;
+      page = send_new(content, start);
+      world.queue_break({3'(bank), 8'(bucket) ^ 8'h80, 1'b0}, 28'h0FF_FFF6, start + BEATS - 1 + delta);
+      expect_result(page, 1'b1, "reference merge behind a break");
+      if (scoreboard.page_request_cycle.exists(page)) begin
+        latency = scoreboard.page_request_cycle[page] - scoreboard.page_last_cycle[page];
+      end
+      if (latency > PROBE_LATENCY) delayed++;
+    end
+    read_abort_counters(aborted_before, hits_before);
+    start = cycle + 10;
+    page = send_new(content, start);
+    next_copy = send_new(content);
+    if (delta >= 0) begin
+      world.queue_break({3'(bank), 8'(bucket) ^ 8'h80, 1'b0}, 28'h0FF_FFF6, start + BEATS - 1 + delta);
+    end
+    snoop.schedule(start + BEATS - 1 + latency - 4, page, world.frame_of_page(page));
+    expect_result(page, 1'b0, "page written three cycles before its allocation");
+    if (scoreboard.page_first_cycle[page] == start) begin
+      if (scoreboard.page_request_cycle.exists(page)) begin
+        scoreboard.fail($sformatf("verify request in L+%0d for a page written in L+%0d, three cycles before its allocation",
+                                  scoreboard.page_request_cycle[page] - scoreboard.page_last_cycle[page], latency - 4));
+      end
+      if (scoreboard.page_done_cycle[page] - scoreboard.page_last_cycle[page] != latency + 2) begin
+        scoreboard.fail($sformatf("page written in L+%0d, three cycles before its allocation, completed in L+%0d, expected L+%0d",
+                                  latency - 4, scoreboard.page_done_cycle[page] - scoreboard.page_last_cycle[page],
+                                  latency + 2));
+      end
+    end
+    expect_result(next_copy, 1'b1, "copy after a merge aborted at its allocation");
+    if (scoreboard.page_request_tag.exists(next_copy) && scoreboard.page_request_tag[next_copy] != 4'(bank * 2)) begin
+      scoreboard.fail($sformatf("copy after a merge aborted at its allocation took tag %0d, so tag %0d was not free",
+                                scoreboard.page_request_tag[next_copy], bank * 2));
+    end
+    expect_aborts("page written three cycles before its allocation", 1, aborted_before, hits_before);
+  end
+  if (delayed == 0) begin
+    scoreboard.fail("bench: no break delayed a probe behind it");
+  end
+
+  // A merge that waits for the held request register while its candidate is written in cycle
+  // t (L+6 to L+8), and the register free again from one of L+9 to L+12: its request is never
+  // shown from t+4 on. Without the write (offset 0) the request comes and the page merges.
+  foreach (write_offsets[choice]) begin
+    for (int ready_at = 9; ready_at <= 12; ready_at++) begin
+      int written_at;
+      written_at = write_offsets[choice];
+      owner = send_new(content_in_bank(2));
+      blocker_owner = send_new(content_in_bank(3));
+      candidate = world.frame_of_page(blocker_owner);
+      read_abort_counters(aborted_before, hits_before);
+      responder.ready_low = 1'b1;
+      blocker = send_new(content_of_page(owner));
+      page = send_new(content_of_page(blocker_owner));
+      while (!scoreboard.page_last_cycle.exists(page)) @(posedge clk);
+      last = scoreboard.page_last_cycle[page];
+      if (written_at > 0) begin
+        while (cycle < last + written_at - 1) @(posedge clk);
+        void'(world.host_write(blocker_owner, random_content(), cycle));
+        snoop.schedule(last + written_at, blocker_owner, candidate);
+      end
+      while (cycle < last + ready_at - 1) @(posedge clk);
+      responder.ready_low = 1'b0;
+      expect_result(page, written_at == 0, written_at > 0 ? "merge whose candidate was written while it waited"
+                                                           : "merge that waited for the request register");
+      if (written_at > 0 && scoreboard.page_request_cycle.exists(page) &&
+          scoreboard.page_request_cycle[page] >= last + written_at + 4) begin
+        scoreboard.fail($sformatf("candidate written in L+%0d, register free in L+%0d: request shown in L+%0d",
+                                  written_at, ready_at, scoreboard.page_request_cycle[page] - last));
+      end
+      if (written_at == 0 && ready_at == 9 && scoreboard.page_request_cycle.exists(page)) begin
+        $display("abort: request of a merge that waited for the register in L+%0d", scoreboard.page_request_cycle[page] - last);
+      end
+      expect_result(blocker, 1'b1, "merge whose request held the register");
+      expect_aborts("candidate written while the merge waited", written_at > 0, aborted_before, hits_before);
+    end
   end
 
   foreach (reuses[index]) begin
