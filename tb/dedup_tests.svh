@@ -343,8 +343,12 @@ task automatic test_snoop();
   pages.delete();
   offsets.delete();
 
-  // The two cycles before the remap block it, the cycle of the remap does not
-  for (int round = 0; round < 6; round++) begin
+  // The two cycles before the remap block it, the cycle of the remap does not, on either lane
+  for (int round = 0; round < 12; round++) begin
+    int lane;
+    int ahead;
+    lane = round / 6;
+    ahead = 2 - (round % 6) / 2;
     page = send_new(content_of_page(base[3]));
     wait_result(page, status);
     if (status !== 1'b1 || !scoreboard.page_remap_cycle.exists(page)) begin
@@ -356,14 +360,14 @@ task automatic test_snoop();
     start = cycle + 10;
     page = send_new(content_of_page(base[3]), start);
     if (round % 2 == 0) begin
-      snoop.schedule(start + remap_offset - 2 + round / 2, page, world.frame_of_page(page));
+      snoop.schedule(start + remap_offset - ahead, page, world.frame_of_page(page), lane);
     end else begin
-      snoop.schedule(start + remap_offset - 2 + round / 2, 28'hF70_0000, frames[3]);
+      snoop.schedule(start + remap_offset - ahead, 28'hF70_0000, frames[3], lane);
     end
     wait_result(page, status);
-    if (scoreboard.page_first_cycle[page] == start && status !== 1'(round / 2 == 2)) begin
-      scoreboard.fail($sformatf("%s written %0d cycle(s) before the remap: status %0d",
-                                round % 2 == 0 ? "page" : "candidate", 2 - round / 2, status));
+    if (scoreboard.page_first_cycle[page] == start && status !== 1'(ahead == 0)) begin
+      scoreboard.fail($sformatf("%s written on lane %0d %0d cycle(s) before the remap: status %0d",
+                                round % 2 == 0 ? "page" : "candidate", lane, ahead, status));
     end
     wait_quiet();
   end

@@ -12,6 +12,7 @@ module snoop_driver
     int          cycle;
     logic [27:0] addr;
     logic [27:0] frame;
+    int          lane;
   } write_t;
 
   write_t scheduled [$];
@@ -36,11 +37,14 @@ module snoop_driver
     sn_frame = '0;
   end
 
-  function automatic void schedule(input int cycle, input logic [27:0] addr, input logic [27:0] frame);
+  // A write alone in its cycle goes on the given lane, or on a random one for -1
+  function automatic void schedule(input int cycle, input logic [27:0] addr, input logic [27:0] frame,
+                                   input int lane = -1);
     write_t write;
     write.cycle = cycle;
     write.addr = addr;
     write.frame = frame;
+    write.lane = lane;
     scheduled.push_back(write);
   endfunction
 
@@ -68,10 +72,11 @@ module snoop_driver
     end
     if (accept_watch != '0 && due.size() < 2 && dedup_engine_tb.dm_valid && dedup_engine_tb.dm_ready &&
         dedup_engine_tb.dm_addr == accept_watch && dedup_engine_tb.demotion.beat == 0) begin
-      due.push_back('{cycle: cycle, addr: accept_watch, frame: dedup_engine_tb.dm_frame});
+      due.push_back('{cycle: cycle, addr: accept_watch, frame: dedup_engine_tb.dm_frame, lane: -1});
       accept_watch = '0;
     end
     first_lane = (due.size() == 1) ? int'($urandom % 2) : 0;
+    if (due.size() == 1 && due[0].lane >= 0) first_lane = due[0].lane;
     sn_valid = '0;
     for (int lane = 0; lane < 2; lane++) begin
       if (due.size() > 0 && (lane == first_lane || due.size() == 2 - lane)) begin
