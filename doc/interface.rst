@@ -209,7 +209,9 @@ Snoops
      - Outcome
    * - write to the page or the candidate snooped in cycle t, up to r-1
      - no remap in cycle r. The merge ends at the end of cycle t+3 and counts in
-       MERGES_ABORTED, and the page completes with status 0
+       MERGES_ABORTED, and the page completes with status 0. A merge still waiting for the
+       request register whose candidate is written in L+6 to L+8 ends at the end of L+12, with
+       no request shown
    * - the same write snooped in cycle r
      - the remap stands, and the translation unit orders the write after it
    * - the same write snooped in cycle r+1

@@ -358,9 +358,12 @@ for the share increment) and drain (aborted with response beats still owed).
 There is one verify request register. The slot to load next is picked a cycle ahead. A slot
 still waiting for the register goes first, the lowest such slot, and otherwise the slot
 allocated in this cycle, so with the register free the request of a probe compared at edge L+7
-is on the port in L+8. A slot whose page was written by L+4 is aborted at its allocation edge
-and loads no request. A waiting slot is picked no sooner than the fifth cycle after its
-allocation, when writes to its candidate from the table read on have reached its written bit.
+is on the port in L+8. A slot whose page was written by L+4 loads no request at its allocation
+edge and ends its merge at the end of L+8, with its tag free. A waiting slot is picked no sooner
+than the fifth cycle after its allocation, when writes to its candidate from the table read on
+have reached its written bit, so its request is on the port in L+14 at the earliest. A candidate
+written from L+6 to L+8 ends such a waiting merge at the end of L+12, later than t+3, and no
+request is shown.
 The verify tag is the merge slot number, bank in the upper bits and slot in bank in bit 0. Each
 response beat is compared with the staged beat of the same index, and the result is judged at
 the last beat, so a mismatching page completes unmerged only after its 64th beat.
@@ -1257,14 +1260,17 @@ zeropage            every duplicate is the all-zero page, at 200-cycle verify re
 residue             check vectors through the port, the bank, bucket and tag they select, both ways of
                     every bank, field boundaries, framing errors, the disabled engine
 snoop               a page written in every cycle from its first beat past its remap, its candidate from
-                    L-2 past the remap, the t+1 rule in the two cycles before the remap and at it,
-                    pages against frames, a first beat waiting for a full staging buffer
+                    L-2 past the remap, the t+1 rule in the two cycles before the remap and at it on
+                    both lanes, pages against frames, a first beat waiting for a full staging buffer
 breaks              breaks after replacement, to zero with both slots pinned in every bank, in each cycle
                     from r-3 to r+1, into the bank of a probe, a written break and a second one
                     around a probe, a flush in each phase of a merge
 abort               aborts at every cycle of a verify read from L+7 on, then reuse of the tag,
-                    mismatches beside matches, a merge aborted while it waits for the request register
-saturate            1,100 copies of the all-zero page, the count held at 1023, a break on 1023
+                    mismatches beside matches, a merge aborted while it waits for the request register,
+                    pages written three cycles before their allocation (no request, tag free), candidates
+                    written in L+6 to L+8 while the request register is held to L+9 to L+12
+saturate            1,100 copies of the all-zero page, the count held at 1023, a break on 1023 and the next
+                    copy merged, every sharer broken, a flush, and the next copy inserted
 resets              each reset alone and both, at 4 cycles, in traffic, around a remap, with 16 reads
                     owed, in every cycle of a CONTROL write and of the flush handshake
 csr                 every register, enable at page boundaries, flush keeping counts of 2, status
