@@ -73,7 +73,8 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(wildcard constraints/*.sdc) $(PNR_SDC) tools/tools.mk tools/hooks/net_layers.tcl flow/config.mk \
   flow/constraints.sdc flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan.tcl \
   flow/scan_swap.tcl $(KIT_DIR)/inputs.sha256
-PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/write_placed.tcl
+PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/post_global_place.tcl flow/scan_stitch.tcl flow/repeater_columns.tcl \
+  flow/write_placed.tcl
 TRIAL_ROUTE_INPUTS := $(PNR_DIR)/place.sha256 flow/trial_route.tcl flow/global_route.tcl
 CTS_INPUTS := $(PNR_DIR)/place.sha256 flow/clock_tree.mk flow/cts.tcl flow/clock_trunks.tcl flow/clock_figures.tcl \
   flow/post_cts.tcl

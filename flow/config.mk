@@ -56,7 +56,7 @@ export REPEATER_CELL         = BUFx6f_ASAP7_75t_R
 
 # Scan
 export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place.tcl
 export SCAN_CHAINS           = 16
 
 # The reset synchronizers stay out of the chains
