@@ -7,10 +7,18 @@
 # from its pin now gets a buffer at the nearest free place to the pin, which drives the wire.
 # In front of the table banks that place lies beyond the banks: 83 um from the pin of
 # vr_rsp_data[11] (run pnr6_i).
+#
+# The wire from such a pin to its buffer is driven from outside, so only its own capacitance can
+# give, and these wires run side by side over the banks. Each keeps twice the layers' spacing
+# from its neighbours: on run pnr10_h the wire of vr_rsp_data[506], 98 um long, read 89.8 ps at
+# its load at SS and 93.7 ps in sign-off.
 proc buffer_far_inputs {} {
   set block [ord::get_db_block]
   set reach [to_dbu $::env(PORT_WIRE_REACH)]
   set names {}
+  if {[$block findNonDefaultRule port_wire] eq "NULL"} {
+    create_ndr -name port_wire -spacing *2
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} {
       continue
@@ -35,6 +43,7 @@ proc buffer_far_inputs {} {
     lassign [free_point $x $y] x y
     insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $::env(PORT_BUFFER) \
       -location [list [to_um $x] [to_um $y]] -buffer_name port_buffer -net_name port_buffer
+    assign_ndr -ndr port_wire -net [[$bterm getNet] getName]
     lappend names [$bterm getName]
   }
   puts "Port buffers: [llength $names] inputs with loads more than $::env(PORT_WIRE_REACH) um from their pin"
