@@ -23,6 +23,9 @@ export PORT_CLOCK_LEAD   = 33
 export DATA_SLEW_LIMIT   = 90
 export DATA_SLEW_MARGIN  = 3
 
+# Passes of the clock driver step, each on a new extraction
+export CLOCK_ECO_PASSES  = 4
+
 # The hold at FF that the last steps keep (ps), which no repair follows (flow/eco_ports.tcl)
 export PORT_CLOCK_KEEP   = 3
 

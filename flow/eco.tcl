@@ -124,6 +124,7 @@ set delayed [eco_port_clocks]
 
 if {[llength $repairs] || $delayed} {
   extract_for_corners $::env(RESULTS_DIR)/5_eco_after.spef
+  last_slew_passes $::env(RESULTS_DIR)/5_eco_after.spef
   puts "eco: after"
   source $::env(LAYOUT_DIR)/corner_slack.tcl
   source $::env(LAYOUT_DIR)/post_detail_route.tcl

@@ -411,6 +411,66 @@ proc delay_port_registers {clock target keep} {
   return $added
 }
 
+# Worst setup slack at the slow corner of the paths that a register starts at an output port
+proc output_slack {inst} {
+  set clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"]
+  set paths [find_timing_paths -from $clock_pin -to [all_outputs] -path_delay max -corner slow]
+  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
+
+# A register that misses setup on a path from a port first takes a faster scan flop of the same
+# function, before any later clock. A later clock gives the input side what it takes from the
+# paths that the register starts, and on run pnr10_a the port's snoop kill register met its
+# input only behind a 36 ps delay cell, which took tu_remap_valid 10.6 ps under its budget in
+# sign-off. As an SLVT flop the same register gains some 16 ps at its input and 50 ps towards
+# the port. A master is taken where the input gains, the register's hold at FF stays over the
+# keep, and neither the paths that it starts nor any other end within the target lose.
+proc faster_port_registers {target keep} {
+  set ports [all_inputs -no_clocks]
+  set ends [find_timing_paths -from $ports -path_delay max -corner slow -slack_max $target \
+    -group_path_count 500 -endpoint_path_count 1]
+  set registers {}
+  foreach path_end $ends {
+    set inst [[get_property $path_end endpoint] instance]
+    if {[llength [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]] != 1 ||
+        [get_property $inst is_clock_gate] || [is_macro [db_inst $inst]]} {
+      continue
+    }
+    lappend registers [get_full_name $inst]
+  }
+  set swapped {}
+  foreach name [lsort -unique $registers] {
+    set inst [get_cells $name]
+    set db [db_inst $inst]
+    set master [[$db getMaster] getName]
+    lassign [register_slacks $inst] launch setup hold
+    set output [output_slack $inst]
+    set before [near_ends $target]
+    set best ""
+    foreach other [same_function_masters $master] {
+      $db swapMaster [find_master $other]
+      lassign [register_slacks $inst] new_launch new_setup new_hold
+      set new_output [output_slack $inst]
+      if {$new_setup > $setup + 0.2 && $new_hold >= $keep && $new_launch >= min($launch, $keep) &&
+          $new_output >= $output - 0.05 && ($best eq "" || $new_setup > [lindex $best 1]) &&
+          [others_keep $before [near_ends $target] ""]} {
+        set best [list $other $new_setup $new_hold $new_launch $new_output]
+      }
+      $db swapMaster [find_master $master]
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s stays %s (setup %.1f, hold at FF %.1f ps)" $name $master $setup $hold]
+      continue
+    }
+    lassign $best other new_setup new_hold new_launch new_output
+    $db swapMaster [find_master $other]
+    lappend swapped $name
+    puts [format "eco: %s from %s to %s: setup %.1f to %.1f, hold at FF %.1f to %.1f, launch %.1f to %.1f, to ports %.1f to %.1f ps" \
+      $name $master $other $setup $new_setup $hold $new_hold $launch $new_launch $output $new_output]
+  }
+  return $swapped
+}
+
 # A later clock for a register's clock pin: a delay cell in front of it or another leaf
 proc later_clock {iterm option x y} {
   lassign $option kind choice
@@ -692,8 +752,10 @@ proc faster_masters {master} {
 }
 
 # Each driver of such a pin takes the first faster master that brings all its loads under the
-# limit less the margin; parasitics stay, so the timer reads the change as it will be
-proc speed_slow_drivers {limit} {
+# limit less the margin; parasitics stay, so the timer reads the change as it will be. With a
+# keep, a master is taken only where the worst hold at FF stays over the keep (or where it was)
+# and the worst setup at SS loses nothing below 0.
+proc speed_slow_drivers {limit {keep ""}} {
   set changed {}
   foreach pin [slow_data_pins $limit] {
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -702,9 +764,16 @@ proc speed_slow_drivers {limit} {
     }
     set inst [$driver instance]
     set db [db_inst $inst]
+    if {$db eq "NULL" || [$db isDoNotTouch]} {
+      continue
+    }
     set original [[$db getMaster] getName]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     set before [tcl::mathfunc::max {*}[lmap load $loads {pin_slew $load}]]
+    if {$keep ne ""} {
+      set setup_floor [expr {min([worst_slack -max -corner slow], 0.0)}]
+      set hold_floor [expr {min([worst_slack -min -corner fast], $keep)}]
+    }
     set done 0
     foreach master [faster_masters $original] {
       if {[[ord::get_db] findMaster $master] eq "NULL"} {
@@ -712,7 +781,8 @@ proc speed_slow_drivers {limit} {
       }
       $db swapMaster [find_master $master]
       set after [tcl::mathfunc::max {*}[lmap load $loads {pin_slew $load}]]
-      if {$after <= $limit} {
+      if {$after <= $limit && ($keep eq "" || ([worst_slack -max -corner slow] >= $setup_floor &&
+          [worst_slack -min -corner fast] >= $hold_floor))} {
         puts [format "eco: %s from %s to %s, %s from %.1f to %.1f ps" [get_full_name $inst] $original \
           $master [get_full_name $pin] $before $after]
         lappend changed $db
@@ -722,6 +792,36 @@ proc speed_slow_drivers {limit} {
     }
     if {!$done} {
       $db swapMaster [find_master $original]
+    }
+    # A driver of the largest size can still pass on a slow edge: the cell before it speeds up
+    set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+    set previous [expr {$input eq "" ? "" : [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] \
+      -filter "direction == output"] 0]}]
+    if {!$done && $keep ne "" && $previous ne "" && ![$previous is_top_level_port] &&
+        ![[db_inst [$previous instance]] isDoNotTouch]} {
+      set previous_inst [$previous instance]
+      set previous_db [db_inst $previous_inst]
+      set previous_master [[$previous_db getMaster] getName]
+      foreach master [faster_masters $previous_master] {
+        if {[[ord::get_db] findMaster $master] eq "NULL"} {
+          continue
+        }
+        $previous_db swapMaster [find_master $master]
+        set after [tcl::mathfunc::max {*}[lmap load $loads {pin_slew $load}]]
+        if {$after <= $limit && [worst_slack -max -corner slow] >= $setup_floor &&
+            [worst_slack -min -corner fast] >= $hold_floor} {
+          puts [format "eco: %s from %s to %s, %s from %.1f to %.1f ps" [get_full_name $previous_inst] \
+            $previous_master $master [get_full_name $pin] $before $after]
+          lappend changed $previous_db
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        $previous_db swapMaster [find_master $previous_master]
+      }
+    }
+    if {!$done} {
       puts [format "eco: %s at %.1f ps, no faster driver brings it under %.1f ps" [get_full_name $pin] $before $limit]
     }
   }
@@ -826,15 +926,70 @@ proc eco_port_clocks {} {
   set before [net_pin_table]
   remove_fillers
   global_route -start_incremental
+  set faster [faster_port_registers $target $keep]
+  puts "eco: [llength $faster] port registers take a faster flop"
   set delayed [delay_port_registers clk $target $keep]
   puts "eco: [llength $delayed] port registers wait for the clock"
   set gates [faster_clock_gates $target $keep]
   puts "eco: [llength $gates] clock gates faster"
   set resized [resize_port_paths $target $keep]
   puts "eco: [llength $resized] cells of port paths resized"
+  set slew_limit [expr {$::env(DATA_SLEW_LIMIT) - $::env(DATA_SLEW_MARGIN)}]
+  set sped [speed_slow_drivers $slew_limit $keep]
+  puts "eco: [llength $sped] drivers faster for slew after the repair"
   detailed_placement
   check_placement -verbose
   # The router's check of the whole layout after this routing is the stage's last
   route_touched $before port_clocks 5_eco_drc.rpt
-  expr {[llength $surplus] + [llength $delayed] + [llength $gates] + [llength $resized]}
+  expr {[llength $surplus] + [llength $faster] + [llength $delayed] + [llength $gates] + [llength $resized] +
+    [llength $sped]}
+}
+
+# Slew and scan hold on the final extraction
+# Every routing step moves wires a little, and on run pnr10_g a repeater that the routed repair
+# had laid in read 89.7 ps at SS after the last routing, and 93.7 ps in sign-off; on run pnr10_i
+# a scan input ended 0.5 ps short of hold at FF. The drivers of pins still over the limit less
+# the margin on the final extraction are sped up, scan inputs under the keep of hold at FF take
+# a buffer of PORT_SCAN_PAD_CELL, and the layout is routed and extracted again, at most twice.
+proc short_scan_inputs {keep} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $keep -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc last_slew_passes {spef} {
+  set limit [expr {$::env(DATA_SLEW_LIMIT) - $::env(DATA_SLEW_MARGIN)}]
+  set keep $::env(PORT_CLOCK_KEEP)
+  set count 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set scan_pins [short_scan_inputs $keep]
+    if {![llength [slow_data_pins $limit]] && ![llength $scan_pins]} {
+      break
+    }
+    set before [net_pin_table]
+    remove_fillers
+    global_route -start_incremental
+    set sped [speed_slow_drivers $limit $keep]
+    foreach pin $scan_pins {
+      pad_pin $pin $::env(PORT_SCAN_PAD_CELL) scan_pad
+      puts [format "eco: %s behind %s for hold" [get_full_name $pin] $::env(PORT_SCAN_PAD_CELL)]
+    }
+    puts "eco: last pass $pass, [llength $sped] drivers faster, [llength $scan_pins] scan inputs padded"
+    detailed_placement
+    check_placement -verbose
+    route_touched $before last_pass_$pass 5_eco_drc.rpt
+    extract_for_corners $spef
+    set changes [expr {[llength $sped] + [llength $scan_pins]}]
+    incr count $changes
+    if {!$changes} {
+      break
+    }
+  }
+  return $count
 }
