@@ -268,14 +268,15 @@ scan-sim: $(SCAN_SIM_DIR)/scan_shift_tb.sv $(SCAN_SIM_DIR)/cells_lvt.v $(SCAN_SI
 	grep -q '^scan shift: pass' $(SCAN_SIM_DIR)/scan_sim.log || { tail -30 $(SCAN_SIM_DIR)/scan_sim.log; exit 1; }
 	@grep -E '^(chain|scan shift)' $(SCAN_SIM_DIR)/scan_sim.log
 
-# The flow's own timer reads each stage's slack against the project's open item flow_slack:
-# sign-off reads only the layout after the ECO, with its own extraction and its own reading of
-# the port budgets.
-FLOW_ITEM := --flow-item flow_slack
+# The flow's own timer reads each stage's worst setup and hold slack by corner. Sign-off reads
+# only the layout after the ECO, with its own extraction and its own reading of the port budgets,
+# so a stage's negative slack is held to the figure that signoff/pending lists for that stage,
+# check and corner (flow_setup:STAGE/CORNER, flow_hold:STAGE/CORNER), 2 ps of noise allowed.
+STAGE_CHECK = python3 flow/check_stage.py --tolerance 2 --stage
 
 # Placed slack against the open items, and the stage logs for constraints that name nothing
 place-check: $(PNR_DIR)/place_timing.rpt
-	python3 flow/check_stage.py $< $(FLOW_ITEM) --logs $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log
+	$(STAGE_CHECK) place $< --logs $(PNR_DIR)/floorplan.log $(PNR_DIR)/place.log
 
 # Routing
 # Global route with antenna, slew, setup and hold repair at both corners, detailed route and
@@ -298,7 +299,7 @@ route: $(PNR_RESULTS)/5_route.odb
 # unrouted nets, and the stage logs for constraints that name nothing. It checks the logs that
 # make route left and routes nothing itself.
 route-check:
-	python3 flow/check_stage.py $(PNR_LOGS)/5_1_grt.log $(FLOW_ITEM) --drc $(PNR_REPORTS)/5_route_drc.rpt \
+	$(STAGE_CHECK) route $(PNR_LOGS)/5_1_grt.log --drc $(PNR_REPORTS)/5_route_drc.rpt \
 	  --routed $(PNR_LOGS)/5_2_route.log --logs $(PNR_DIR)/cts.log $(PNR_DIR)/route.log
 
 # ECO
@@ -327,7 +328,7 @@ $(FINAL_RESULTS)/5_route.odb: $(PNR_DIR)/eco.sha256 $(PNR_RESULTS)/5_route.odb
 eco: $(FINAL_RESULTS)/5_route.odb
 
 eco-check: $(FINAL_RESULTS)/5_route.odb
-	python3 flow/check_stage.py $(FINAL_LOGS)/5_4_eco.log $(FLOW_ITEM) $(if $(wildcard $(FINAL_REPORTS)/5_eco_drc.rpt),--drc $(FINAL_REPORTS)/5_eco_drc.rpt)
+	$(STAGE_CHECK) eco $(FINAL_LOGS)/5_4_eco.log $(if $(wildcard $(FINAL_REPORTS)/5_eco_drc.rpt),--drc $(FINAL_REPORTS)/5_eco_drc.rpt)
 
 # Finishing
 # Fill, the final report with the parasitics read for each corner and the drop analysis, the
@@ -354,7 +355,7 @@ $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v &: $(PNR_D
 final: $(FINAL_DIR)/$(TOP).def
 
 final-check: $(FINAL_DIR)/$(TOP).def
-	python3 flow/check_stage.py $(FINAL_LOGS)/6_report.log $(FLOW_ITEM) --logs $(PNR_DIR)/final.log
+	$(STAGE_CHECK) final $(FINAL_LOGS)/6_report.log --logs $(PNR_DIR)/final.log
 
 # Hand-off views
 # Liberty in one session a corner, from the routed constraints without their port drivers; LEF

@@ -43,13 +43,20 @@ def unconstrained(report):
     return listed
 
 
-def pending_keys(path):
-    keys = []
+def pending_rows(path):
+    rows = {}
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            keys.append(line.split()[0])
-    return keys
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def listed_figure(reason):
+    """The figure that a stage's row opens with, in ps."""
+    match = re.match(r"(-?[0-9]+(?:\.[0-9]+)?) ps\b", reason)
+    return float(match.group(1)) if match else None
 
 
 def listed(key, keys):
@@ -103,15 +110,44 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--key", default="dedup_engine:slack:setup/func/SS",
                         help="open-item key that a negative setup slack must be listed under")
-    parser.add_argument("--flow-item", metavar="ITEM",
-                        help="the project's own open item under which a negative slack of the flow's timer must be "
-                             "listed, in place of sign-off's items, for stages whose timing sign-off does not read")
+    parser.add_argument("--stage", metavar="NAME",
+                        help="flow stage whose own timer's slack sign-off does not read: a negative worst slack must "
+                             "be listed as flow_setup:NAME/CORNER or flow_hold:NAME/CORNER, a row that opens with "
+                             "its figure in ps, and may not be worse than that figure by more than the tolerance")
+    parser.add_argument("--tolerance", type=float, default=2.0,
+                        help="ps by which a stage's worst slack may fall below its listed figure")
     parser.add_argument("--drc", help="detailed router's violation report")
     parser.add_argument("--routed", help="log with the count of nets that the detailed router left unrouted")
     args = parser.parse_args()
 
     faults = []
-    keys = pending_keys(args.pending) if Path(args.pending).exists() else []
+    rows = pending_rows(args.pending) if Path(args.pending).exists() else {}
+    keys = list(rows)
+
+    def judge(check, corner, worst, line):
+        """Sign-off's keys need a row; a stage's own keys need a row whose figure it keeps to."""
+        if worst >= 0:
+            print(line)
+            return
+        if not args.stage:
+            key = f"{DESIGN}:slack:{check}/func/{corner}" if corner else args.key
+            if listed(key, keys):
+                print(f"{line} (listed under {key})")
+            else:
+                faults.append(f"{line}, and {key} is not listed")
+            return
+        key = f"flow_{check}:{args.stage}/{corner}"
+        if key not in rows:
+            faults.append(f"{line}, and {key} is not listed")
+            return
+        figure = listed_figure(rows[key])
+        if figure is None:
+            faults.append(f"{line}, and the row {key} opens with no figure in ps")
+        elif worst < figure - args.tolerance:
+            faults.append(f"{line}, worse than the {figure:g} ps listed under {key} "
+                          f"by more than {args.tolerance:g} ps")
+        else:
+            print(f"{line} (listed under {key} at {figure:g} ps)")
 
     # Slack: by check and corner where the stage reports it so, else the worst setup slack
     if not Path(args.report).exists():
@@ -122,20 +158,13 @@ def main():
     wns = worst_slack(report)
     if by_corner:
         for (check, corner), (worst, total) in sorted(by_corner.items()):
-            key = args.flow_item or f"{DESIGN}:slack:{check}/func/{CORNERS.get(corner, corner)}"
             line = f"{check} slack at {corner}: worst {worst:g} ps, total {total:g} ps"
-            if worst < 0 and not listed(key, keys):
-                faults.append(f"{line}, and {key} is not listed")
-            else:
-                print(line + (f" (listed under {key})" if worst < 0 else ""))
+            judge(check, CORNERS.get(corner, corner), worst, line)
     elif wns is None:
         faults.append(f"{args.report}: no worst slack line")
     else:
-        key = args.flow_item or args.key
-        if wns < 0 and not listed(key, keys):
-            faults.append(f"setup slack {wns:g} ps is negative and {key} is not listed")
-        else:
-            print(f"setup slack {wns:g} ps" + (f" (listed under {key})" if wns < 0 else ""))
+        # A report without corner lines is the placed one, at the slow corner
+        judge("setup", "SS" if args.stage else None, wns, f"setup slack {wns:g} ps")
 
     # Router violations by rule and layer
     if args.drc:

@@ -3,8 +3,6 @@
 # ends with a count of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-# Layout on 8 threads; make passes its own NUM_CORES down, so this takes another name
-layout_cores="${LAYOUT_CORES:-8}"
 mkdir -p build
 passed=0
 failed=0
@@ -29,12 +27,12 @@ step "model tests" python3 -m pytest -q tests
 step "sign-off lock, design, bench, coverage, mutants" make --no-print-directory bench-ci
 step "synthesis" make --no-print-directory synth
 step "four banks: synthesis, bank select timing and bench" make --no-print-directory banks4
-step "placement and trial route" make --no-print-directory trial-route NUM_CORES="$layout_cores"
-step "placed timing against the open items" make --no-print-directory place-check NUM_CORES="$layout_cores"
+step "placement and trial route" make --no-print-directory trial-route
+step "placed timing against the open items" make --no-print-directory place-check
 step "floorplan and scan targets" make --no-print-directory floorplan-check
 step "sign-off early on the placed layout" make --no-print-directory place-early
 step "equivalence of the placed netlist" make --no-print-directory equiv-placed
-step "clock tree and routing" make --no-print-directory route NUM_CORES="$layout_cores"
+step "clock tree and routing" make --no-print-directory route
 step "routed layout against the open items" make --no-print-directory route-check
 step "equivalence of the routed netlist" make --no-print-directory equiv-routed
 step "four-state reset simulation" make --no-print-directory reset-sim

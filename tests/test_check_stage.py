@@ -108,17 +108,56 @@ def test_unused_input_is_no_unconstrained_endpoint(tmp_path):
     assert "unconstrained endpoint u_merge.state_reg[3]/D" in result.stdout
 
 
-def test_flow_slack_needs_the_flow_item(tmp_path):
+STAGE_ROWS = ("flow_setup:route/SS  -12.5 ps worst setup at the global route\n"
+              "flow_hold:route/FF  -4.2 ps worst hold at the global route\n")
+
+
+def test_stage_slack_needs_its_row(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("dedup_engine:slack:*  routed misses\n")
-    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--flow-item", "flow_slack")
+    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--stage", "route")
     assert result.returncode == 1
-    assert "flow_slack is not listed" in result.stdout
+    assert "flow_setup:route/SS is not listed" in result.stdout
+    assert "flow_hold:route/FF is not listed" in result.stdout
 
 
-def test_flow_slack_listed_passes(tmp_path):
+def test_stage_slack_at_its_figures_passes(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("flow_slack  the flow's timer before and after the ECO\n")
-    for report in ("route_timing_hold.log", "place_timing_negative.rpt"):
-        result = run(CASES / report, "--pending", pending, "--flow-item", "flow_slack")
-        assert result.returncode == 0
+    pending.write_text(STAGE_ROWS + "flow_setup:place/SS  -36.0 ps worst setup on the placement\n")
+    for report, stage in (("route_timing_hold.log", "route"), ("place_timing_negative.rpt", "place")):
+        result = run(CASES / report, "--pending", pending, "--stage", stage)
+        assert result.returncode == 0, result.stdout
+
+
+def test_stage_slack_far_below_its_figures_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text(STAGE_ROWS)
+    result = run(CASES / "route_timing_far.log", "--pending", pending, "--stage", "route")
+    assert result.returncode == 1
+    assert "worst -412.5 ps" in result.stdout and "flow_setup:route/SS" in result.stdout
+    assert "worst -64.2 ps" in result.stdout and "flow_hold:route/FF" in result.stdout
+
+
+def test_stage_slack_within_tolerance_passes(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("flow_setup:route/SS  -11.0 ps\nflow_hold:route/FF  -3.0 ps\n")
+    assert run(CASES / "route_timing_hold.log", "--pending", pending, "--stage", "route").returncode == 0
+    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--stage", "route", "--tolerance", "1")
+    assert result.returncode == 1
+    assert "by more than 1 ps" in result.stdout
+
+
+def test_setup_row_does_not_cover_hold(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("flow_setup:route/SS  -12.5 ps\nflow_setup:route/FF  -4.2 ps\n")
+    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--stage", "route")
+    assert result.returncode == 1
+    assert "flow_hold:route/FF is not listed" in result.stdout
+
+
+def test_stage_row_without_figure_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("flow_setup:route/SS  misses at the global route\nflow_hold:route/FF  -4.2 ps\n")
+    result = run(CASES / "route_timing_hold.log", "--pending", pending, "--stage", "route")
+    assert result.returncode == 1
+    assert "opens with no figure" in result.stdout
