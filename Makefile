@@ -9,7 +9,7 @@ BUILD := build
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 8
 
 include tools/tools.mk
 include tools/banks.mk
@@ -409,8 +409,9 @@ signoff: views
 	done; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, to be committed
 signoff-run: $(FINAL_DIR)/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Routed utilization against the specification's target
 routed-utilisation: $(FINAL_DIR)/$(TOP).def
