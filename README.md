@@ -17,17 +17,11 @@ staging field of twelve macros in three rows in the middle, with its two pin cha
 rows of pass-through repeaters between the macro rows, the verify band east of it, and the
 table banks in two rows on the east side, the north row turned upside down.
 
-**Status: signed off.** Run pnr9_d (commit `f76215d`) takes the routed layout of run pnr7_k
-through the ECO stage (runs/port_paths.rst, runs/port_closure.rst) and on to GDS and the
-hand-off views. The whole sign-off run on it, with the open items of commit `d02eae6`, ended
-SIGNOFF PASS in 87 minutes: 28 checks passed, and the other six had nothing to judge. A second
-whole run on commit `e6f8e5f` gave the same result and figures. The last
-ECO steps closed the seven input-port paths that run pnr8_g still missed by up to 8.5 ps: they
-time the ports against the routed layout's mean clock arrival as sign-off does, give the port
-registers later clocks where the scan input or a nearby leaf allows, move the request clock
-gate to SLVT and size the cells of the 12-bit break compare. Setup at SS now meets by 0.9 ps and
-hold by 4.1 ps (TT), the tightest margins of the design. The project's own checks pass on the
-same files.
+**Status: not signed off.** The RTL changed at commit `8252a5a` (a share count of 1023 falls
+on a break, and a merge whose page was written before its allocation loads no verify request),
+so the layout of run pnr9_d and its sign-off no longer stand for the design. The layout is
+rebuilt by `make signoff` from a clean checkout, and the figures below are those of pnr9_d until
+that run has ended.
 
 ## Targets and results
 
