@@ -87,14 +87,14 @@ queue. Layout runs are named as in the run table, and their figures are placed f
        of the chosen page and candidate, and the port's kill register drives only the AND of
        ``tu_remap_valid``, whose valid and kill registers stand at the east pins. The merge
        coordinator reads its own copy of the kill.
-     - test=snoop (passing). Segment timing met: on the routed layout of pnr9_d, with the kill
-       register fenced three quarters of the way across the field and its clock delayed at the
-       tree stage and once more by the ECO, sign-off reads +3.0 ps into the port's kill register
-       and +3.6 ps into the coordinator's copy at SS, and +73.3 ps at ``tu_remap_valid``; the
-       flow's extraction reads +6.3 and +6.7 ps for the first segment. On pnr8_g the first
-       segment met by 3.7 and 4.0 ps in sign-off, on pnr7_k it missed by 17.2 ps, on pnr6_i by
-       9.9 ps, on pnr5_f by 5.5 ps, on pnr4_i the two by 33 and 34 ps, on final_a by 96 and
-       137 ps
+     - test=snoop (passing). Segment timing met: on the routed layout of pnr10_k, with the
+       kill register an SLVT flop fenced three quarters of the way across the field and its
+       clock delayed by the ECO, sign-off reads +3.9 ps into the port's kill register and
+       +11.5 ps into the coordinator's copy at SS, and +58.2 ps at ``tu_remap_valid``. On
+       pnr10_a, with an RVT kill register, the first segment met only behind a 36 ps clock delay
+       and ``tu_remap_valid`` missed by 10.6 ps; on pnr9_d the two met by 3.0 and 73.3 ps, on
+       pnr7_k the first missed by 17.2 ps, on pnr4_i the two by 33 and 34 ps, on final_a by 96
+       and 137 ps
    * - 9
      - The table rows could not be drawn as planned. All 267 pins of a table macro sit on one
        84 um side, and about 750 east pins did not fit the M4 tracks between the rows.
@@ -102,19 +102,17 @@ queue. Layout runs are named as in the run table, and their figures are placed f
      - Table macros stand in facing MY and R0 pairs around 10 um channels with each bank
        pipeline at its channel mouth. East pins use M4 and M6 along the whole edge. Every band
        stays under 65% density.
-     - pnr7_k, whose placement pnr9_d keeps: the floorplan check passes (densest band 48.9%),
-       and the routed layout of pnr9_d has no router violation
+     - pnr10_k: the floorplan check passes, and the routed layout has no router violation
    * - 10
      - A staging channel could not carry two 512-bit buses (about 800 usable tracks), and a
        row crossing offers 731 M6 tracks against 1,024 wires.
      - serious
      - One 512-bit spine per channel and one 512-bit bus per row crossing, with the bus plan
        and track counts in the specification.
-     - Open miss. pnr7_k, whose placement and routes pnr9_d keeps: the trial route of the
-       placement is 38 tracks over the router's adjusted capacity in the staging channels,
-       their mouths between the rows included, with free tracks on every such gcell edge; the
-       global route after the clock tree is 70 over in the channels and 146 after its
-       repairs, and detailed routing leaves no violation. The first routed run (routing_a,
+     - Open miss. pnr10_k: the trial route of the placement is 36 tracks over the router's
+       adjusted capacity in the staging channels (west 13, east 23), their mouths between the
+       rows included, with free tracks on every such gcell edge (38 on the placement of pnr9_d),
+       and detailed routing leaves no violation. The first routed run (routing_a,
        324 x 216 um core) was 35,260 over, most of it in the verify band, which the larger
        core widened from 19.3 to 35.5 um
    * - 11
@@ -124,11 +122,11 @@ queue. Layout runs are named as in the run table, and their figures are placed f
      - The core was planned near 70,000 um2 (324 x 216 um) and is fixed at RTL freeze at
        340.2 x 226.8 um from the routed figures. The early SRAM clock branch meets the macro
        input hold with fewer buffers.
-     - pnr9_d reads 59.24% routed on the 340.2 x 226.8 um core, which was grown after the
+     - pnr10_k reads 59.17% routed on the 340.2 x 226.8 um core, which was grown after the
        integrated netlist placed at 62.3% of the planned one (routing_a had read 64.1%). The
-       tree stage clocks the SRAMs 23 to 58 ps ahead of the registers around them, and hold is
-       met at every corner of the extracted layout, the SRAM inputs included (sign-off +6.0 ps
-       at SS, +4.1 ps at TT and +4.7 ps at FF, on the break kill register)
+       tree stage clocks the SRAMs 31 to 63 ps ahead of the registers around them, and hold is
+       met at every corner of the extracted layout, the SRAM inputs included (sign-off +17.8 ps
+       at SS, +7.6 ps at TT and +3.6 ps at FF, on scan inputs of the ingress registers)
    * - 12
      - The residue was described both as a CRC and as a plain remainder, so bank, bucket and
        handle would differ between RTL and a testbench written from the text.

@@ -1,5 +1,5 @@
-Staging channel overflow on the signed-off placement
-====================================================
+Staging channel overflow
+========================
 
 The review asks for a global route of the floorplan, with the buses in place, that has no
 overflow in either staging channel. On the placement of pnr7_k, which the signed-off run pnr9_d
@@ -76,6 +76,21 @@ by 0.9 ps, and earlier runs showed that a new placement moves the clock arrival 
 registers by 18 to 33 ps (runs pnr7_a to pnr7_k), which that margin does not cover. We have
 therefore kept the signed-off placement, and the channel overflow stays an open item
 (``staging_channel_overflow`` in signoff/pending).
+
+The clean build
+---------------
+
+The mended RTL was placed anew from an empty build folder, with the pass-through repeaters
+moved to their columns after global placement (runs/clean_build.rst). The trial route of that
+placement (run pnr10_k, the same placement as pnr10_c to pnr10_j) reads::
+
+   staging channel west     vertical            12          13
+   staging channel east     horizontal          10           7
+   staging channel east     vertical            16          16
+   staging channels: 36 tracks over
+
+The west channel lost ten tracks of overflow and the east channel gained eight, and detailed
+routing again ends with no violation. The overflow stays an open item.
 
 What was not run
 ----------------
