@@ -98,12 +98,12 @@ pnr9_d,2026-12-25,f76215d,final,-4,-12,5,,0,15587,59.2,"pnr9_c rebuilt by make e
 trial_b,2026-12-25,bb47b4f+,trial route,,,,70,,,,"the placement of pnr7_k and pnr9_d, trial route with 100 rounds: stops after 26 rounds as with 30, 70 tracks over the adjusted capacity with free tracks on every edge, 38 in the staging channels counted with their mouths; record channel_overflow.rst"
 banks4,2026-12-25,02098cd,synthesis,-101,-9460,,,,30339,,"NUM_BANKS = 4 by make banks4: 39,417 cells and 16 macros against 48,525 and 20; synthesis timing, no layout; bank select stage 204.3 ps at SS against 224.7 ps at 8 banks; all twelve bench runs pass at four banks; record banks4.rst"
 pnr10_a,2026-12-26,17a9bee,final,-56,-56,0,,0,,,"mended RTL, clean build by make views on 8 threads (12 min 47 s): sign-off -10.6 ps at tu_remap_valid (RVT kill register behind a 36 ps clock delay) and -0.6 ps into the kill copy, 15 pass-through pins over 90 ps (126.8 ps); record clean_build.rst"
-pnr10_b,2026-12-26,c2c09f0+,ECO,-6,-6,-4,,0,,,"ECO of pnr10_a with faster flops for port registers (72): sign-off setup +0.04 ps, hold -5.2 ps at FF on ingress scan inputs; dropped; record clean_build.rst"
-pnr10_c,2026-12-26,c2c09f0+,final,2,0,6,,0,,,"pass-through repeaters to their columns after global placement, faster port flops in the ECO: sign-off slack met (+4.7 ps), 10 data pins over 90 ps (103.9 ps), one clock pin at 71.5 ps; trial route 36 tracks over in the staging channels; record clean_build.rst"
-pnr10_d,2026-12-26,c2c09f0+,final,2,0,6,,0,,,"pnr10_c rebuilt from scratch (same placement, netlist and global route) with slow nets lifted to M5-M7 in the ECO: port wires slower (109.0 ps); dropped; record clean_build.rst"
-pnr10_e,2026-12-26,c2c09f0+,final,2,0,6,,0,,,"pnr10_d with M2-M3: port wires 92 to 105 ps; dropped"
-pnr10_f,2026-12-26,c2c09f0+,final,2,0,6,,0,,,"pnr10_d with M3-M4: port wires 91 to 104 ps; dropped"
-pnr10_g,2026-12-26,c2c09f0+,final,1,0,6,,0,,,"no lifted nets; clock driver step in four passes, slow drivers sped up after the routed repair, lighter port loads: sign-off +1.7 ps, 2 data pins over (98.5 ps on a lightened port wire); record clean_build.rst"
-pnr10_h,2026-12-26,c2c09f0+,final,2,0,6,,0,,,"no lighter port loads, a last slew pass on the final extraction: sign-off +2.5 ps, one port wire at 93.7 ps (vr_rsp_data[506]); record clean_build.rst"
-pnr10_i,2026-12-26,c2c09f0+,final,2,0,0,,0,,,"far input port wires at twice the spacing: sign-off transition met, hold -0.5 ps at FF on a scan input, a trunk net at 60.8 ps in the clock-path check; record clean_build.rst"
-pnr10_j,2026-12-26,c2c09f0+,final,3,0,4,,0,,59.17,"trunk buffers sized by the clock step, scan inputs padded in the last pass: sign-off slack met (+1.7 ps setup, +3.6 ps hold), no pin over the transition limit, own checks pass; record clean_build.rst"
+pnr10_b,2026-12-26,9ebfb7c+,ECO,-6,-6,-4,,0,,,"ECO of pnr10_a with faster flops for port registers (72): sign-off setup +0.04 ps, hold -5.2 ps at FF on ingress scan inputs; dropped; record clean_build.rst"
+pnr10_c,2026-12-26,9ebfb7c+,final,2,0,6,,0,,,"pass-through repeaters to their columns after global placement, faster port flops in the ECO: sign-off slack met (+4.7 ps), 10 data pins over 90 ps (103.9 ps), one clock pin at 71.5 ps; trial route 36 tracks over in the staging channels; record clean_build.rst"
+pnr10_d,2026-12-26,e39fd5f+,final,2,0,6,,0,,,"pnr10_c rebuilt from scratch (same placement, netlist and global route) with slow nets lifted to M5-M7 in the ECO: port wires slower (109.0 ps); dropped; record clean_build.rst"
+pnr10_e,2026-12-26,e39fd5f+,final,2,0,6,,0,,,"pnr10_d with M2-M3: port wires 92 to 105 ps; dropped"
+pnr10_f,2026-12-26,e39fd5f+,final,2,0,6,,0,,,"pnr10_d with M3-M4: port wires 91 to 104 ps; dropped"
+pnr10_g,2026-12-26,adb0ebf+,final,1,0,6,,0,,,"no lifted nets; clock driver step in four passes, slow drivers sped up after the routed repair, lighter port loads: sign-off +1.7 ps, 2 data pins over (98.5 ps on a lightened port wire); record clean_build.rst"
+pnr10_h,2026-12-26,adb0ebf+,final,2,0,6,,0,,,"no lighter port loads, a last slew pass on the final extraction: sign-off +2.5 ps, one port wire at 93.7 ps (vr_rsp_data[506]); record clean_build.rst"
+pnr10_i,2026-12-26,adb0ebf+,final,2,0,0,,0,,,"far input port wires at twice the spacing: sign-off transition met, hold -0.5 ps at FF on a scan input, a trunk net at 60.8 ps in the clock-path check; record clean_build.rst"
+pnr10_j,2026-12-26,adb0ebf+,final,3,0,4,,0,,59.17,"trunk buffers sized by the clock step, scan inputs padded in the last pass: sign-off slack met (+1.7 ps setup, +3.6 ps hold), no pin over the transition limit, own checks pass; record clean_build.rst"
