@@ -4,8 +4,8 @@
 # behind a driver that had been sized to 45 ps on the global routes. Each driver of a local
 # tree whose net has a pin over 55 ps at SS here grows one size, and every net whose pins moved
 # is routed again before the timing repair. Behind a driver of the largest size, each buffer
-# whose input stands over that mark gets a repeater of its own master halfway along the wire
-# from the driver: on run pnr7_k a BUFx24 drove 240 um of level net, and the buffer at its far
+# whose input stands within 2 ps of 60 ps gets a repeater of its own master halfway along the
+# wire from the driver: on run pnr7_k a BUFx24 drove 240 um of level net, and the buffer at its far
 # end, 107 um away, read 72 ps at SS. Two other remedies read worse: wide wire on that net 83 ps
 # (run pnr8_a; the router keeps such wires at the least width on these layers), and that buffer
 # moved a third of the way towards the driver 68 ps, with the leaves behind another such buffer
@@ -36,7 +36,7 @@ proc slow_clock_drivers {limit} {
         set slew [pin_slew [sta_pin $iterm]]
         set worst [expr {max($worst, $slew)}]
         set sink [$iterm getInst]
-        if {$slew > $limit && [lsearch -exact $sizes [[$sink getMaster] getName]] >= 0} {
+        if {$slew > $::env(CLOCK_SLEW_LIMIT) - 2.0 && [lsearch -exact $sizes [[$sink getMaster] getName]] >= 0} {
           lappend far [list $inst [[$sink getMaster] getName] $slew $iterm]
         }
       }
@@ -50,6 +50,11 @@ proc slow_clock_drivers {limit} {
   return $found
 }
 
+# A repeater delays the whole tree behind it, so it goes only where a pin stands within 2 ps of
+# the limit itself: on run pnr10_j a pin at 56.9 ps got one, which read 83 ps at its own input
+# and took a second, and the port registers behind them ended up to 51 ps after the mean clock
+# arrival in sign-off, against the 35.7 ps it allows.
+#
 # One pass on the parasitics of the layout as it stands. A repeater halfway along a long net can
 # leave its far half over the mark, so the passes go on, each one size or one repeater further,
 # until no pin is over it or CLOCK_ECO_PASSES have run: on run pnr10_c one pass left a pin of a
