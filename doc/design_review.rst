@@ -87,10 +87,10 @@ queue. Layout runs are named as in the run table, and their figures are placed f
        of the chosen page and candidate, and the port's kill register drives only the AND of
        ``tu_remap_valid``, whose valid and kill registers stand at the east pins. The merge
        coordinator reads its own copy of the kill.
-     - test=snoop (passing). Segment timing met: on the routed layout of pnr10_k, with the
+     - test=snoop (passing). Segment timing met: on the routed layout of pnr10_m, with the
        kill register an SLVT flop fenced three quarters of the way across the field and its
-       clock delayed by the ECO, sign-off reads +3.9 ps into the port's kill register and
-       +11.5 ps into the coordinator's copy at SS, and +58.2 ps at ``tu_remap_valid``. On
+       clock delayed by the ECO, sign-off reads +18.5 ps into the port's kill register and
+       +5.0 ps into the coordinator's copy at SS, and +36.0 ps at ``tu_remap_valid``. On
        pnr10_a, with an RVT kill register, the first segment met only behind a 36 ps clock delay
        and ``tu_remap_valid`` missed by 10.6 ps; on pnr9_d the two met by 3.0 and 73.3 ps, on
        pnr7_k the first missed by 17.2 ps, on pnr4_i the two by 33 and 34 ps, on final_a by 96
@@ -102,14 +102,14 @@ queue. Layout runs are named as in the run table, and their figures are placed f
      - Table macros stand in facing MY and R0 pairs around 10 um channels with each bank
        pipeline at its channel mouth. East pins use M4 and M6 along the whole edge. Every band
        stays under 65% density.
-     - pnr10_k: the floorplan check passes, and the routed layout has no router violation
+     - pnr10_m: the floorplan check passes, and the routed layout has no router violation
    * - 10
      - A staging channel could not carry two 512-bit buses (about 800 usable tracks), and a
        row crossing offers 731 M6 tracks against 1,024 wires.
      - serious
      - One 512-bit spine per channel and one 512-bit bus per row crossing, with the bus plan
        and track counts in the specification.
-     - Open miss. pnr10_k: the trial route of the placement is 36 tracks over the router's
+     - Open miss. pnr10_m: the trial route of the placement is 36 tracks over the router's
        adjusted capacity in the staging channels (west 13, east 23), their mouths between the
        rows included, with free tracks on every such gcell edge (38 on the placement of pnr9_d),
        and detailed routing leaves no violation. The first routed run (routing_a,
@@ -122,11 +122,11 @@ queue. Layout runs are named as in the run table, and their figures are placed f
      - The core was planned near 70,000 um2 (324 x 216 um) and is fixed at RTL freeze at
        340.2 x 226.8 um from the routed figures. The early SRAM clock branch meets the macro
        input hold with fewer buffers.
-     - pnr10_k reads 59.17% routed on the 340.2 x 226.8 um core, which was grown after the
+     - pnr10_m reads 59.10% routed on the 340.2 x 226.8 um core, which was grown after the
        integrated netlist placed at 62.3% of the planned one (routing_a had read 64.1%). The
-       tree stage clocks the SRAMs 31 to 63 ps ahead of the registers around them, and hold is
-       met at every corner of the extracted layout, the SRAM inputs included (sign-off +17.8 ps
-       at SS, +7.6 ps at TT and +3.6 ps at FF, on scan inputs of the ingress registers)
+       tree stage clocks the SRAMs 31 to 64 ps ahead of the registers around them, and hold is
+       met at every corner of the extracted layout, the SRAM inputs included (sign-off +16.8 ps
+       at SS, +8.2 ps at TT and +2.8 ps at FF, on scan inputs of the ingress registers)
    * - 12
      - The residue was described both as a CRC and as a plain remainder, so bank, bucket and
        handle would differ between RTL and a testbench written from the text.

@@ -82,7 +82,7 @@ The clean build
 
 The mended RTL was placed anew from an empty build folder, with the pass-through repeaters
 moved to their columns after global placement (runs/clean_build.rst). The trial route of that
-placement (run pnr10_k, the same placement as pnr10_c to pnr10_j) reads::
+placement (run pnr10_m, the same placement as pnr10_c to pnr10_l) reads::
 
    staging channel west     vertical            12          13
    staging channel east     horizontal          10           7

@@ -56,6 +56,10 @@ pnr10_i    the wires from far input ports to their buffers keep twice the layers
            (a non-default rule set where the buffer is placed), route stage onwards
 pnr10_j    the clock driver step may size a trunk buffer, and the last pass pads scan inputs
            under 3 ps of hold at FF. Slow drivers skip dont-touch cells
+pnr10_k    commit ``717fdb9`` built by ``make signoff`` from a clean checkout: the same DEF and
+           netlist as pnr10_j, bit for bit
+pnr10_l    the clock step gives a repeater only to a pin within 2 ps of the 60 ps limit
+pnr10_m    commit ``43efb19`` built by ``make signoff`` from a clean checkout
 =========  =====================================================================================
 
 .. list-table:: Sign-off's slack and transition checks at SS (``--only slack,electrical``)
@@ -101,6 +105,11 @@ pnr10_j    the clock driver step may size a trunk buffer, and the last pass pads
      - +3.6 ps
      - 0
      - pass
+   * - pnr10_l
+     - +3.3 ps
+     - +2.8 ps
+     - 0
+     - pass
 
 Runs pnr10_d to pnr10_f were read in the flow's own timer only. Lifting the port wires made
 them slower, not faster: at SS ``port_buffer108158/A`` read 109.0 ps on M5-M7 against 90.2 ps
@@ -121,11 +130,59 @@ over in the staging channels (west 13, east 23), against 38 on the placement of 
 The clean make signoff
 ----------------------
 
-FINAL_SECTION
+Run pnr10_k is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit ``717fdb9``,
+with an empty build folder: 54 minutes in all, the layout in 7 of them. Its final DEF and
+netlist are the same files as those of pnr10_j, bit for bit, so the stages repeat exactly at
+their fixed thread count. The sign-off command passed 26 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       19 of 22 items passed, 2790 s
+         fail port_skew/func/SS/clk: 0.051184 ns (at most 0.0357),
+              u_ingress.staging_write_select[2]$_SDFF_PP0_/CLK at 0.4515, mean 0.4003;
+              4 of 2038 port registers over
+
+The quick reads of pnr10_c to pnr10_j had taken the slack and transition checks alone, so this
+was the first reading of the port registers' clock arrival on the new layout. The ECO's clock
+step had given a tap011 leaf net, whose far pin read 56.9 ps at SS, a halfway repeater of its
+driver's master (a ``BUFx24``). The repeater's own input then read 83 ps, the next pass gave it
+a second repeater, and the registers behind the two, ``staging_write_select[0]`` and ``[2]``
+among them, came 56.6 ps after the mean in the flow's timer. The pin had been under the 60 ps
+limit all along. The step now sizes drivers from 55 ps but adds a repeater only where a pin is
+within 2 ps of the limit. In pnr10_l the flow's timer puts every clk port register within
+35.9 ps after and 38.1 ps before its mean (sign-off reads these some 5 ps nearer the mean), and
+the own checks pass.
+
+Run pnr10_m is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit ``43efb19``
+(the clock step mended), with an empty build folder, in a checkout beside the shared limits so
+that the lock check ran. It took 50 minutes, the layout 8 of them, and its DEF is the same file
+as pnr10_l's. The sign-off command ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 319 s
+   PASS  clocks       22 of 22 items passed, 2504 s
+         port_skew/func/SS/clk: 0.032664 ns (at most 0.0357), u_translation.tu_remap_page[14] at
+         0.3641, mean 0.3967; 0 of 2038 port registers over
+   PASS  mutants      2 of 2 items passed, 1680 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dedup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup meets by 3.3 ps at SS (``u_merge.state[10][1]`` from ``vr_req_ready``), 76.8 ps at TT and
+116.6 ps at FF, and hold by 16.8, 8.2 and 2.8 ps. The snoop kill segments read +18.5 ps into the
+port's kill register, +5.0 ps into its copy and +36.0 ps at ``tu_remap_valid``. Power is 215.1 mW
+at TT, static IR drop 1.57% on VDD and 1.83% on VSS, and DRC has no marker beyond the 189,481
+that stock blocks carry. Coverage (99.8% of lines, 99.4% of branches) and the mutants (29 of 30,
+19 of 20 in control, with the two known survivors) are those of the bench before the layout
+changed. The own checks of the same make signoff passed: utilization 59.10%, SLVT share 8.32%,
+clock-path slew at most 56.9 ps at SS, clock trunks 95.4 to 96.1% on M6 and M7, scan shift and
+the four-state reset run on the routed netlist.
 
 What was not run
 ----------------
 
 The runs with lifted port wires (pnr10_d to pnr10_f) were read in the flow's timer only. The
+clock check was not part of the quick reads before pnr10_k, so pnr10_c to pnr10_j are not known
+to meet the port registers' window. The
 faster-flop step alone (pnr10_b) was not carried on to a whole sign-off. No placement that also
 removes the staging channel overflow was tried.

@@ -107,3 +107,6 @@ pnr10_g,2026-12-26,adb0ebf+,final,1,0,6,,0,,,"no lifted nets; clock driver step 
 pnr10_h,2026-12-26,adb0ebf+,final,2,0,6,,0,,,"no lighter port loads, a last slew pass on the final extraction: sign-off +2.5 ps, one port wire at 93.7 ps (vr_rsp_data[506]); record clean_build.rst"
 pnr10_i,2026-12-26,adb0ebf+,final,2,0,0,,0,,,"far input port wires at twice the spacing: sign-off transition met, hold -0.5 ps at FF on a scan input, a trunk net at 60.8 ps in the clock-path check; record clean_build.rst"
 pnr10_j,2026-12-26,adb0ebf+,final,3,0,4,,0,,59.17,"trunk buffers sized by the clock step, scan inputs padded in the last pass: sign-off slack met (+1.7 ps setup, +3.6 ps hold), no pin over the transition limit, own checks pass; record clean_build.rst"
+pnr10_k,2026-12-26,717fdb9,whole sign-off,3,0,4,,0,15533,59.17,"make signoff SIGNOFF_ARGS=--record from a clean checkout: the DEF and netlist of pnr10_j bit for bit; SIGNOFF FAIL on clocks alone, four clk port registers up to 51.2 ps after the mean behind two clock repeaters; record clean_build.rst"
+pnr10_l,2026-12-26,c6731a8+,final,2,0,3,,0,15474,59.10,"ECO clock repeaters only within 2 ps of 60 ps, on the routing of pnr10_j: sign-off slack, transition and clocks pass (setup +3.3 ps, hold +2.8 ps at FF), own checks pass; record clean_build.rst"
+pnr10_m,2026-12-26,43efb19,whole sign-off,2,0,3,,0,15474,59.10,"make signoff SIGNOFF_ARGS=--record from a clean checkout (50 min): the DEF of pnr10_l bit for bit; SIGNOFF PASS, 28 passed, own checks pass; setup +3.3 ps at SS, hold +2.8 ps at FF; landed; record clean_build.rst"
